@@ -23,17 +23,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The chip feeds each rail from bumps 30 um apart on the M9 straps, so each
 # rail gets one M9 strap every 30 um and the other rail's strap lies halfway.
-# M7 serves only to join M6 to M8: three straps a rail for each M9 strap,
-# one of them under it. Widths and pitches come from the early IR analysis of the first
-# placement, where the context block's 32 mW set them (M8 is at its 2 um
-# maximum width).
+# M7 serves only to join M6 to M8: six straps a rail for each M9 strap,
+# one of them under it. Widths and pitches come from the early IR analysis of
+# the first placement, where the context block's 32 mW set them (M8 is at its
+# 2 um maximum width).
+#
+# M6 keeps the kit's 5.4 um pitch and M7 takes the density instead. The early
+# analysis gave the same drop for either, and global route of the first pass
+# ran out of horizontal tracks (M2, M4, M6) with M7 at 8%.
 set m9_pitch        [env_or PDN_M9_PITCH 30.0]
 set m9_width        [env_or PDN_M9_WIDTH 3.2]
 set m8_pitch        [env_or PDN_M8_PITCH 7.5]
 set m8_width        [env_or PDN_M8_WIDTH 2.0]
-set m7_pitch        [env_or PDN_M7_PITCH 10.0]
+set m7_pitch        [env_or PDN_M7_PITCH 5.0]
 set m7_width        0.544
-set m6_pitch        [env_or PDN_M6_PITCH 2.7]
+set m6_pitch        [env_or PDN_M6_PITCH 5.4]
 set m6_width        0.288
 set m5_pitch        5.4
 set m5_width        0.12
