@@ -218,12 +218,16 @@ puts "CTS gated nets left without a tree: [llength $gated_nets]"
 
 # Non-default rules on the root nets stop repair_timing after the tree with
 # ODB-0445, so the tree is built on default rules.
+#
+# Leaves hold at most 16 registers within 20 um. In the first routed pass a
+# leaf of 20 registers 42 um across had 121 ps of wire delay and 400 ps of
+# slew at its far register once routed.
 clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf $tree_root_buffer \
   -sink_clustering_enable \
-  -sink_clustering_size 20 \
-  -sink_clustering_max_diameter 40 \
+  -sink_clustering_size 16 \
+  -sink_clustering_max_diameter 20 \
   -balance_levels \
   -repair_clock_nets \
   -obstruction_aware \

@@ -19,13 +19,17 @@ set_flow_rc
 set_flow_layers
 set_dont_use $dont_use_cells
 
-# Global route takes every layer 0.15 down rather than the placement's 0.25.
-# The placement leaves about 9% of its tiles over capacity, nearly all of them
-# short of horizontal tracks over the context block, where only M6 is free.
-# FastRoute spent two to three minutes on each extra iteration there without
-# clearing it, so the stage stops after 15, reports the overflow left by
-# region and leaves it to the detailed router.
-set_global_routing_layer_adjustment $signal_layers 0.15
+# Global route keeps more of M2 and M3 free than of the layers above. The
+# first routed pass, with 0.15 on every layer, used 53% of M2 and 56% of M3
+# against 31% of M5 and 8% of M7, and two thirds of the detailed router's
+# violations lay on M2 and M3 around the cell pins.
+#
+# FastRoute spent two to three minutes on each extra iteration without
+# clearing its overflow, so the stage stops after 15, reports the overflow
+# left by region and leaves it to the detailed router.
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.15
 
 proc report_slack {step} {
   estimate_parasitics -global_routing
