@@ -254,7 +254,7 @@ ci:
 
 # Every stage from a clean checkout to the GDS, sign-off's whole run in both
 # modes, and the project's own checks of what sign-off does not measure. Each
-# own check runs even when an earlier one fails; the target fails at the end
+# own check runs even when sign-off or an earlier check fails; the target fails at the end
 # if any did. Takes hours, so it runs outside CI.
 SIGNOFF_DB   ?= $(BUILD_DIR)/6_final.odb
 SIGNOFF_SPEF ?= $(BUILD_DIR)/6_final.spef
@@ -264,13 +264,16 @@ OWN_CHECKS   := xcheck_reset scan_shift check_scan check_floorplan check_sources
 
 signoff: $(SIGNOFF_DB)
 	@mkdir -p $(LOG_DIR)
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) 2>&1 | tee $(LOG_DIR)/signoff.log
-	@failed=""; \
+	@passed=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) 2>&1 | tee $(LOG_DIR)/signoff.log || passed=0; \
+	failed=""; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory own_$$check > $(LOG_DIR)/own_$$check.log 2>&1 \
 	    && echo "OWN $$check PASS" || { echo "OWN $$check FAIL, see $(LOG_DIR)/own_$$check.log"; failed="$$failed $$check"; }; \
 	done; \
-	test -z "$$failed" || { echo "OWN CHECKS FAILED:$$failed"; exit 1; }
+	test $$passed -eq 1 || echo "SIGNOFF run did not pass, see $(LOG_DIR)/signoff.log"; \
+	test -z "$$failed" || echo "OWN CHECKS FAILED:$$failed"; \
+	test $$passed -eq 1 -a -z "$$failed"
 
 own_xcheck_reset:
 	scripts/xcheck_reset.sh
