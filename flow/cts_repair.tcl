@@ -58,11 +58,15 @@ report_slack repair_design
 # the built tree, so a wider margin costs thousands of buffers.
 set hold_margin [env_or HOLD_MARGIN 5]
 
-# Setup repair of the 1,916 failing endpoints after the tree printed no
-# progress in ten minutes, on this netlist and the eight-bank one alike, so it
-# is left out here (SETUP_REPAIR=1 puts it back).
-if {[env_or SETUP_REPAIR 0]} {
-  repair_timing -setup -repair_tns 100
+# Setup repair runs with clock reconvergence pessimism removal off. On the
+# built tree STA keeps some 60,000 clock infos with it on, and each move then
+# takes 4 to 7 s; off, under 1 s. Without it the slack is pessimistic, so
+# setup is slightly over-repaired. Hold repair below keeps it on, since hold
+# at FF reads 150 ns of TNS without it.
+if {[env_or SETUP_REPAIR 1]} {
+  set sta_crpr_enabled 0
+  repair_timing -setup -verbose -repair_tns 100 -max_iterations 500
+  set sta_crpr_enabled 1
   detailed_placement
   report_slack repair_setup
 }

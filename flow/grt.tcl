@@ -19,17 +19,14 @@ set_flow_rc
 set_flow_layers
 set_dont_use $dont_use_cells
 
-# Global route keeps more of M2 and M3 free than of the layers above. The
-# first routed pass, with 0.15 on every layer, used 53% of M2 and 56% of M3
-# against 31% of M5 and 8% of M7, and two thirds of the detailed router's
-# violations lay on M2 and M3 around the cell pins.
+# Global route takes every layer 0.15 down rather than the placement's 0.25.
+# Keeping 35% of M2 and M3 in reserve instead pushed the demand onto M4 and
+# M6 and raised the overflow from 25 to 1,050 tracks.
 #
-# FastRoute spent two to three minutes on each extra iteration without
-# clearing its overflow, so the stage stops after 15, reports the overflow
-# left by region and leaves it to the detailed router.
-set_global_routing_layer_adjustment M2 0.35
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.15
+# FastRoute spends two to three minutes on each extra iteration, so the stage
+# stops after 15, reports the overflow left by region and leaves it to the
+# detailed router.
+set_global_routing_layer_adjustment $signal_layers 0.15
 
 proc report_slack {step} {
   estimate_parasitics -global_routing
