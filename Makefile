@@ -106,7 +106,7 @@ $(BUILD_DIR)/3_3_place.odb: $(call stamps,$(FLOW_COMMON) flow/detail_place.tcl $
 
 cts: $(BUILD_DIR)/4_3_cts_repair.odb
 
-route: $(BUILD_DIR)/5_2_route.odb
+route: $(BUILD_DIR)/5_3_route.odb
 
 final: $(BUILD_DIR)/6_final.odb
 
@@ -124,15 +124,18 @@ $(BUILD_DIR)/4_3_cts_repair.odb: $(call stamps,$(FLOW_COMMON) flow/cts_repair.tc
 $(BUILD_DIR)/5_1_grt.odb: $(call stamps,$(FLOW_COMMON) flow/grt.tcl $(FUNC_SDC) $(BUILD_DIR)/4_3_cts_repair.odb)
 	$(call openroad,flow/grt.tcl,5_1_grt)
 
-# Detailed routing takes an hour or more at full size
-$(BUILD_DIR)/5_2_route.odb: $(call stamps,flow/config.tcl flow/drt.tcl $(BUILD_DIR)/5_1_grt.odb)
-	$(call openroad,flow/drt.tcl,5_2_route)
+$(BUILD_DIR)/5_2_grt_repair.odb: $(call stamps,$(FLOW_COMMON) flow/grt_repair.tcl $(FUNC_SDC) $(BUILD_DIR)/5_1_grt.odb)
+	$(call openroad,flow/grt_repair.tcl,5_2_grt_repair)
 
-$(BUILD_DIR)/5_3_fill.odb: $(call stamps,flow/config.tcl flow/fill.tcl $(BUILD_DIR)/5_2_route.odb)
-	$(call openroad,flow/fill.tcl,5_3_fill)
+# Detailed routing takes an hour or more at full size
+$(BUILD_DIR)/5_3_route.odb: $(call stamps,flow/config.tcl flow/drt.tcl $(BUILD_DIR)/5_2_grt_repair.odb)
+	$(call openroad,flow/drt.tcl,5_3_route)
+
+$(BUILD_DIR)/5_4_fill.odb: $(call stamps,flow/config.tcl flow/fill.tcl $(BUILD_DIR)/5_3_route.odb)
+	$(call openroad,flow/fill.tcl,5_4_fill)
 
 # Database, DEF and netlist, then the GDS and the routed timing
-$(BUILD_DIR)/6_final.odb: $(call stamps,flow/config.tcl flow/final.tcl $(FUNC_SDC) $(BUILD_DIR)/5_3_fill.odb)
+$(BUILD_DIR)/6_final.odb: $(call stamps,flow/config.tcl flow/final.tcl $(FUNC_SDC) $(BUILD_DIR)/5_4_fill.odb)
 	$(call openroad,flow/final.tcl,6_final)
 
 # One ECO round on the final database, and its views

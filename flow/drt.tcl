@@ -5,7 +5,7 @@
 
 source flow/config.tcl
 
-load_stage 5_1_grt.odb
+load_stage 5_2_grt_repair.odb
 set_flow_layers
 
 set start [clock seconds]
@@ -58,4 +58,4 @@ puts "DRT unrouted nets $unrouted"
 report_wire_length -detailed_route -summary
 puts "DRT stage [expr {[clock seconds] - $start}] s"
 
-save_stage 5_2_route.odb
+save_stage 5_3_route.odb

@@ -59,18 +59,22 @@ foreach inst [$block getInsts] {
   }
 }
 
-global_route -start_incremental
-
-# Setup repair is left out as after the tree (SETUP_REPAIR=1 puts it back)
+# The repairs read the extracted parasitics as they stand; the changed nets
+# are routed once, after legalization. Setup repair runs with clock
+# reconvergence pessimism removal off, as after the tree.
 set hold_margin [env_or HOLD_MARGIN 5]
 repair_design
-if {[env_or SETUP_REPAIR 0]} {
-  repair_timing -setup -repair_tns 100
+if {[env_or SETUP_REPAIR 1]} {
+  set sta_crpr_enabled 0
+  repair_timing -setup -verbose -repair_tns 100 -max_iterations 500
+  set sta_crpr_enabled 1
 }
 set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
+
+global_route -start_incremental
 
 # Only new and resized cells move in legalization
 foreach inst $placed {

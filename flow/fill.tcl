@@ -5,7 +5,7 @@
 
 source flow/config.tcl
 
-load_stage 5_2_route.odb
+load_stage 5_3_route.odb
 
 # Plain fillers only: decap cells placed after routing can break spacing to
 # the wires already routed over them. Each Vt's implant needs its own.
@@ -25,4 +25,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "FILL filler cells $fillers"
 
-save_stage 5_3_fill.odb
+save_stage 5_4_fill.odb

@@ -6,7 +6,7 @@
 source flow/config.tcl
 
 read_corners {ss ff}
-load_stage [env_or FINAL_SOURCE 5_3_fill.odb]
+load_stage [env_or FINAL_SOURCE 5_4_fill.odb]
 set final [env_or FINAL_NAME 6_final]
 
 set start [clock seconds]

@@ -83,28 +83,6 @@ puts "GRT global route [expr {[clock seconds] - $start}] s"
 report_slack routed
 
 # ------------------------------------------------------------------------------
-# Repair on global-route parasitics
-# ------------------------------------------------------------------------------
-
-# Global-route parasitics read setup 500 ps and hold 120 ps worse than the
-# placement estimate after the tree, and repair_design with incremental
-# rerouting printed no progress in seven minutes. Repair is therefore left to
-# the ECO round on extracted parasitics (GRT_REPAIR=1 puts it back here).
-if {[env_or GRT_REPAIR 0]} {
-  set hold_margin [env_or HOLD_MARGIN 5]
-  global_route -start_incremental
-  repair_design
-  if {[env_or SETUP_REPAIR 0]} {
-    repair_timing -setup -repair_tns 100
-  }
-  repair_timing -hold -hold_margin $hold_margin
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt
-  global_connect
-  report_slack repaired
-}
-
-# ------------------------------------------------------------------------------
 # Antennas
 # ------------------------------------------------------------------------------
 

@@ -1,0 +1,76 @@
+# ------------------------------------------------------------------------------
+# grt_repair.tcl
+# Repair on global-route parasitics
+# ------------------------------------------------------------------------------
+
+source flow/config.tcl
+source flow/utilization.tcl
+
+read_corners {ss ff}
+load_stage 5_1_grt.odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+
+# As in the earlier stages, scan_en and test_mode switch in the flow
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_flow_rc
+set_flow_layers
+set_global_routing_layer_adjustment $signal_layers 0.15
+set_dont_use $dont_use_cells
+
+proc report_slack {step} {
+  estimate_parasitics -global_routing
+  puts [format "GRT_REPAIR %-14s ss setup WNS %8.1f ps  TNS %10.1f ps  ff hold WNS %8.1f ps  TNS %10.1f ps" \
+    $step [sta::worst_slack -max -scene ss] [sta::total_negative_slack -max -scene ss] \
+    [sta::worst_slack -min -scene ff] [sta::total_negative_slack -min -scene ff]]
+}
+
+set start [clock seconds]
+report_slack routed
+
+# ------------------------------------------------------------------------------
+# Slew, capacitance and setup
+# ------------------------------------------------------------------------------
+
+# The repairs work on the parasitics of the global route as it stands; the
+# moved and new cells are routed once, incrementally, after legalization.
+# Rerouting after every move printed no progress in 17 minutes.
+repair_design
+report_slack repair_design
+
+# Clock reconvergence pessimism removal is off for the setup loop only, as
+# after the tree
+set sta_crpr_enabled 0
+repair_timing -setup -verbose -repair_tns 100 -max_iterations 500
+set sta_crpr_enabled 1
+report_slack repair_setup
+
+# ------------------------------------------------------------------------------
+# Hold
+# ------------------------------------------------------------------------------
+
+set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin [env_or HOLD_MARGIN 5]
+set_dont_use $hold_cells
+
+# ------------------------------------------------------------------------------
+# Legalization and incremental route
+# ------------------------------------------------------------------------------
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/grt_repair_congestion.rpt
+global_connect
+check_placement -verbose
+report_slack legalized
+puts "GRT_REPAIR stage [expr {[clock seconds] - $start}] s"
+
+report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded \
+  -fields {slew capacitance fanout} > $report_dir/grt_repair_setup_ss.txt
+report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded \
+  > $report_dir/grt_repair_hold_ff.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/grt_repair_drv.txt
+report_utilization grt_repair
+
+save_stage 5_2_grt_repair.odb
