@@ -17,22 +17,29 @@ dash marks a figure that the stage does not produce, and "open" one that the
 run had not reached when it was recorded. Routed slack is the final stage's
 own, on its extracted parasitics.
 
-========================  =========  ======  ==========  ======  ========  ======  ======  =======================
-Run                       Stage      WNS     TNS         Hold    Overflow  DRC     Area    Record
-========================  =========  ======  ==========  ======  ========  ======  ======  =======================
-First synthesis outline   floorplan  \-      \-          \-      \-        \-      13,333  floorplan_outline.rst
-Bank trial, four banks    synth      \-      \-          \-      \-        \-      10,173  banks_trial.rst
-Early IR, first grid      place      \-      \-          \-      \-        \-      15,182  early_ir_grid.rst
-First placement, run 1    place      +2.0    0           +10.0   7.4%      \-      15,182  first_placement.rst
-First placement, run 2    place      +0.7    0           +10.6   7.2%      \-      15,251  first_placement.rst
-Four banks, 4e81f3b       place      +1.0    0           +10.1   9.9%      \-      11,696  four_bank_placement.rst
-First tree, run 1         cts        -308.9  -167,716    -95.7   \-        \-      16,541  cts_first.rst
-First tree, run 2         repair     -173.9  -47,691     -52.4   \-        \-      18,021  cts_first.rst
-First route               grt        \-      \-          \-      open      \-      18,021  route_first.rst
-Placement at RTL freeze   place      +4.7    0           +10.0   8.8%      \-      11,729  cts_gates.rst
-Copied gates, run A       cts        -597.4  -193,793    -250.8  \-        \-      13,597  cts_gates.rst
-No gated trees, run C     cts        -524.8  -162,052    -218.3  \-        \-      12,125  cts_gates.rst
-Run C repaired            repair     -241.2  -65,619     -0.5    \-        \-      12,377  cts_gates.rst
-Frozen RTL, global route  grt        -736.1  -2,018,400  -124.8  594       \-      12,377  route_second.rst
-Frozen RTL, routed        final      -905.7  -2,592,836  -132.9  594       28,911  12,377  route_second.rst
-========================  =========  ======  ==========  ======  ========  ======  ======  =======================
+========================  ==========  ======  ==========  ======  ========  ======  ======  =======================
+Run                       Stage       WNS     TNS         Hold    Overflow  DRC     Area    Record
+========================  ==========  ======  ==========  ======  ========  ======  ======  =======================
+First synthesis outline   floorplan   \-      \-          \-      \-        \-      13,333  floorplan_outline.rst
+Bank trial, four banks    synth       \-      \-          \-      \-        \-      10,173  banks_trial.rst
+Early IR, first grid      place       \-      \-          \-      \-        \-      15,182  early_ir_grid.rst
+First placement, run 1    place       +2.0    0           +10.0   7.4%      \-      15,182  first_placement.rst
+First placement, run 2    place       +0.7    0           +10.6   7.2%      \-      15,251  first_placement.rst
+Four banks, 4e81f3b       place       +1.0    0           +10.1   9.9%      \-      11,696  four_bank_placement.rst
+First tree, run 1         cts         -308.9  -167,716    -95.7   \-        \-      16,541  cts_first.rst
+First tree, run 2         repair      -173.9  -47,691     -52.4   \-        \-      18,021  cts_first.rst
+First route               grt         \-      \-          \-      open      \-      18,021  route_first.rst
+Placement at RTL freeze   place       +4.7    0           +10.0   8.8%      \-      11,729  cts_gates.rst
+Copied gates, run A       cts         -597.4  -193,793    -250.8  \-        \-      13,597  cts_gates.rst
+No gated trees, run C     cts         -524.8  -162,052    -218.3  \-        \-      12,125  cts_gates.rst
+Run C repaired            repair      -241.2  -65,619     -0.5    \-        \-      12,377  cts_gates.rst
+Frozen RTL, global route  grt         -736.1  -2,018,400  -124.8  594       \-      12,377  route_second.rst
+Frozen RTL, routed        final       -905.7  -2,592,836  -132.9  594       28,911  12,377  route_second.rst
+Lighter grid, placement   place       +0.2    0           +9.8    8.6%      \-      11,701  route_third.rst
+Lighter grid, repaired    repair      -42.7   -463        -0.0    \-        \-      12,378  route_third.rst
+M2 and M3 held back       grt         -531.3  -1,172,782  -69.1   1,050     \-      12,370  route_third.rst
+Lighter grid, old tree    grt         -723.2  -1,675,889  -95.0   25        \-      12,370  route_third.rst
+Repair on old tree route  grt_repair  -141.2  -45,424     -13.3   \-        \-      12,755  route_third.rst
+Lighter grid, route       grt         -474.1  -1,267,898  -94.4   28        \-      12,378  route_third.rst
+Lighter grid, routed      final       -612.2  -1,821,073  -123.1  28        160     12,378  route_third.rst
+========================  ==========  ======  ==========  ======  ========  ======  ======  =======================
