@@ -168,5 +168,66 @@ path. The stage that repairs on global-route parasitics (``flow/grt_repair.tcl``
 was added after this pass started. On a copy of the third global route of
 section 2 it took setup from -723.2 to -141.2 ps, TNS from -1,675.9 to
 -45.4 ns and hold from -95.0 to -13.3 ps in 57 minutes with four threads, for
-3,076 more cells (84,803) and 57.2% of the free area. It was not run on this
-pass's route.
+3,076 more cells (84,803) and 57.2% of the free area. Run afterwards on a
+copy of this pass's own global route, with three threads, it took setup from
+-474.1 to -73.6 ps, TNS from -1,267.9 to -8.1 ns and hold from -94.4 to
+-9.5 ps in 30 minutes, for 1,808 more cells (83,565) and 56.6% of the free
+area. That database was not routed further.
+
+6  Sign-off
+===========
+
+``make signoff`` then ran the whole sign-off run (38 minutes with 12 jobs)
+and the own checks. Against the first whole run, LVS fell from 869 shorts to
+31, the DRC deck from 16 failing rules to 5 (20 markers in the 68 windows
+drawn), slew misses at SS from 2,443 to 1,798, and the clock slew item now
+passes. The run's verdict was SIGNOFF FAIL on one check, ``record``, because
+``runs/signoff.csv`` still held the first run's figures. Every other failure
+is on the pending list. The results that changed are given in the table
+below.
+
+===========  ==========  ============================================================
+Check        Result      Figure
+===========  ==========  ============================================================
+slack        OPEN        setup -612.2 ps at SS (5,585 endpoints), output budget -304.5 ps, hold -123.1 ps at FF
+electrical   OPEN        1,798 slew and 4 capacitance misses at SS
+clocks       OPEN        30 port registers up to 129.5 ps from the mean arrival (limit 62.5 ps)
+routing      OPEN        160 router violations, 156 of them within 10 um of the centre line
+drc          OPEN        5 rules, 20 markers in 68 of 338 windows
+lvs          OPEN        31 shorts
+power        PASS        133.3 mW on the workload
+ir           PASS        1.01% on VDD, 1.12% on VSS (limit 2%), at the 32 VDD and 36 VSS feed points
+record       FAIL        the committed figures were the first run's
+===========  ==========  ============================================================
+
+Lock, design, bench, size, placement, structure, coverage, grid, crossings,
+equivalence, mutants, macros, gate-level simulation, parasitics, corners,
+RTL match, exceptions, constrained, sdc and goals pass, as in the first
+run. The own checks gave the figures below.
+
+================  ======  ===========================================================
+Check             Result  Figure
+================  ======  ===========================================================
+xcheck_reset      PASS    no control output unknown after reset
+scan_shift        PASS    48 chains shift in simulation of the routed netlist
+check_scan        PASS    15,055 scan flops on 48 chains, at most 319 a chain
+check_floorplan   PASS    50.9% at the start of placement, 55.5% routed, pins in order
+check_sources     PASS    committed feed points equal the grid's
+slvt_share        PASS    10.0% of 81,757 cells
+clock_tree        FAIL    insertion 538.9 ps, skew 224.2 ps at SS, 2 of 20 macro leads in 40 to 60 ps
+================  ======  ===========================================================
+
+The routed clock tree again lost its balance in routing (skew 66 ps before
+routing, 224 ps after), which with the unrepaired long wires gives most of
+the timing misses.
+
+7  Open
+=======
+
+The next pass should run the global-route repair stage, which this pass did
+not, and let the router run to its default of 64 iterations, since eight left
+160 violations and the last iterations took two to four minutes each. The
+clock nets need a non-default rule and upper layers, routed ahead of the
+signals, because the tree's skew grows by 158 ps in routing. The pin density
+of the halves on M2 (section 4) and the ECO round on the routed database were
+not worked on in this pass.

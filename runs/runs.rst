@@ -41,5 +41,6 @@ M2 and M3 held back       grt         -531.3  -1,172,782  -69.1   1,050     \-  
 Lighter grid, old tree    grt         -723.2  -1,675,889  -95.0   25        \-      12,370  route_third.rst
 Repair on old tree route  grt_repair  -141.2  -45,424     -13.3   \-        \-      12,755  route_third.rst
 Lighter grid, route       grt         -474.1  -1,267,898  -94.4   28        \-      12,378  route_third.rst
+Repair on this route      grt_repair  -73.6   -8,130      -9.5    \-        \-      12,615  route_third.rst
 Lighter grid, routed      final       -612.2  -1,821,073  -123.1  28        160     12,378  route_third.rst
 ========================  ==========  ======  ==========  ======  ========  ======  ======  =======================
