@@ -217,6 +217,17 @@ slvt_share        PASS    10.0% of 81,757 cells
 clock_tree        FAIL    insertion 538.9 ps, skew 224.2 ps at SS, 2 of 20 macro leads in 40 to 60 ps
 ================  ======  ===========================================================
 
+A second whole run on the same database with ``--record`` (45 minutes)
+wrote this pass's figures into ``runs/signoff.csv`` and gave the same results
+with the record check not applicable. Its verdict is SIGNOFF OPEN: every
+failure is on the pending list.
+
+::
+
+   SIGNOFF OPEN ferrara_lks (not signed off): 22 passed; open: routing, drc,
+   lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt,
+   levels, faults, record
+
 The routed clock tree again lost its balance in routing (skew 66 ps before
 routing, 224 ps after), which with the unrepaired long wires gives most of
 the timing misses.

@@ -11,36 +11,36 @@ project's own Yosys and OpenROAD scripts.
 
 ![Routed block](runs/ferrara_lks_route.png)
 
-The picture shows the routed block of this pass (die, macros dark, standard
-cells blue, fillers left out). The context store sits in the north centre,
-the two profile copies in the north corners, and the 1,529 fabric pins along
-the south edge.
+The picture shows the routed block of the clean-checkout pass (die, macros
+dark, standard cells blue, fillers left out). The context store sits in the
+north centre, the two profile copies in the north corners, and the 1,529
+fabric pins along the south edge.
 
 ## Targets
 
-The block is **not signed off**. The first whole sign-off run, on the routed
-database of this pass, fails on timing, routing, slew and LVS, with every
-failure listed in `signoff/pending` (section Sign-off below). The table gives
-each target of the requirements against the latest measured figure and the
-run that gave it. Flow figures come from the pass recorded in
-runs/cts_gates.rst and runs/route_second.rst, made with the flow of commit
-cc082d5 and the RTL frozen at ec0f0ef.
+The block is **not signed off**. The latest whole sign-off run, made by
+`make signoff` from a clean checkout, leaves timing, slew, port skew and the
+last 160 routing violations open, each listed in `signoff/pending` (section
+Sign-off below). The table gives each target of the requirements against the
+latest measured figure and the run that gave it. Flow figures come from that
+pass (runs/route_third.rst), made at commit 7b8d6f3 with the RTL frozen at
+ec0f0ef.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 800 MHz at SS | routed: setup WNS -905.7 ps, 5,439 endpoints miss; after the tree, before routing: -241.2 ps | sign-off `slack`; `make cts` |
-| Hold | met at SS and FF | routed: -118.3 ps at FF, 1,198 endpoints miss; after the tree: -0.5 ps | sign-off `slack`; `make cts` |
-| Cells | about 50,000 (ceiling 100,000) | 75,157 synthesized (15,070 flops); 81,766 placed and routed | `make synth`, `make final` |
-| SLVT share | at most 28% | 9.4% of the routed cells | `scripts/slvt_share.tcl` on the final database |
+| Clock | 800 MHz at SS | routed: setup WNS -612.2 ps, 5,585 endpoints miss; after the tree and repair: -42.7 ps; global route repaired on a copy: -73.6 ps | sign-off `slack`; `make cts`; `flow/grt_repair.tcl` |
+| Hold | met at SS and FF | routed: -123.1 ps at FF, 625 endpoints miss; after the tree and repair: 0.0 ps | sign-off `slack`; `make cts` |
+| Cells | about 50,000 (ceiling 100,000) | 75,157 synthesized (15,070 flops); 81,757 placed and routed | `make synth`, `make final` |
+| SLVT share | at most 28% | 10.0% of the routed cells | `scripts/slvt_share.tcl` on the final database |
 | Starting utilization | 50% of the area free of macros and halos | 50.9% at the start of placement, 55.5% after repair | `scripts/check_floorplan.tcl` |
 | Outline | 2:1, frozen at RTL freeze | 259.74 x 129.87 um die, 257.58 x 127.71 um core | `make floorplan`, sign-off `goals` |
 | Sustained rate | at most 4 cycles per context | 2,688 cycles for 672 contexts = 4.0 | bench `+test=workload`, e11c0fe |
 | Key read | at most 6 cycles from any bank | 5 on every bank | bench `+test=latency`, e11c0fe |
 | Reply to request | at most 11 cycles | 10 on every channel | bench `+test=latency`, e11c0fe |
-| Scan chains | at most 500 flops | 48 chains, 15,055 flops, at most 321 a chain; every chain shifts in simulation of the routed netlist | `scripts/check_scan.tcl`, `scripts/scan_shift.sh` on the final database |
-| Static IR drop | at most 2% per rail (estimate) | 1.04% VDD, 1.23% VSS at 133.5 mW on the workload, fed at the 30 um bump points | sign-off `ir` and `power`, own run after the workload fix |
+| Scan chains | at most 500 flops | 48 chains, 15,055 flops, at most 319 a chain; every chain shifts in simulation of the routed netlist | `scripts/check_scan.tcl`, `scripts/scan_shift.sh` on the final database |
+| Static IR drop | at most 2% per rail (estimate) | 1.01% VDD, 1.12% VSS at 133.3 mW on the workload, fed at the 30 um bump points | sign-off `ir` and `power` |
 | South pin order | the fabric's order | placed pins in the order of `flow/pin_order.txt` | `scripts/check_floorplan.tcl` on the final database |
-| Clock tree (Design Specification, section 6.1) | insertion at most 450 ps and skew at most 80 ps at SS, macro lead 40 to 60 ps at FF | routed: insertion 641 ps, skew 278 ps, 7 of 20 macros within the lead; after the tree: 357 ps, 58 ps | `scripts/clock_tree.tcl` on the final database; `flow/cts.tcl` |
+| Clock tree (Design Specification, section 6.1) | insertion at most 450 ps and skew at most 80 ps at SS, macro lead 40 to 60 ps at FF | routed: insertion 539 ps, skew 224 ps, 2 of 20 macros within the lead; after the tree: 359 ps, 66 ps | `scripts/clock_tree.tcl` on the final database; `flow/cts.tcl` |
 
 IR figures rest on fixed macro powers and typical-only SRAM views, so they are
 estimates. The block is flat, so there is no timing across levels to run.
@@ -63,21 +63,23 @@ structure, crossings, placement, macros, grid and corners pass. Coverage and
 mutants run in CI. The bench's known gaps are listed in tb/README.rst.
 
 Open, in the order they would be taken:
-- the clock tree does not survive routing: insertion grows from 357 to
-  641 ps and skew from 58 to 278 ps, which drives most of the setup and hold
+- the clock tree loses its balance in routing: skew grows from 66 to 224 ps
+  and insertion from 359 to 539 ps, which drives most of the setup and hold
   misses. The clock nets need a non-default rule on M5 to M7, routed ahead of
   the signals;
-- the block is short of horizontal tracks (M2, M4, M6 overflow while M7 is
-  8% used), so detailed routing left 28,911 violations after the two
-  iterations that this pass allowed (`DRT_END_ITER=1`), which give the LVS
-  shorts and many of the slew misses. Fewer M6 straps and keeping the halves'
-  state tables out of the bank channels are the candidates;
-- setup repair (`repair_timing -setup`) makes no progress on this netlist in
-  ten minutes, so no stage repairs setup;
+- the routed pass repaired nothing after the clock tree, so long wires with
+  up to 1.16 ns of slew remain. The global-route repair stage
+  (`flow/grt_repair.tcl`) was added after that pass and takes setup at
+  global route from -474 to -74 ps on a copy of its route; it has not yet run
+  inside `make signoff`;
+- detailed routing stopped after eight iterations (`DRT_END_ITER=7`) with
+  160 violations along the die's centre line, which give the 31 LVS shorts
+  and the DRC markers, while the count was still falling by 30 to 60 an
+  iteration; the next pass runs the router's default of 64 iterations;
 - the enables of copied clock gates whose registers spread widely (output
-  FIFO slots, in-flight slots) miss their gating check; registering those
+  FIFO slots, in-flight slots) carry the worst setup paths; registering those
   enables is an RTL change that the gating-check reports would justify;
-- the ECO stage (`make eco`) is written but was not run in this pass.
+- the ECO stage (`make eco`) is written but has not been run.
 
 ## Sign-off
 
@@ -93,16 +95,19 @@ and the clock tree's insertion, skew and macro lead
 (`scripts/clock_tree.tcl`). Each own check has been seen to fail on a bad
 input (`tests/cases/`).
 
-The first whole run (runs/signoff_first.rst, 47 minutes) passes the lock,
-design, bench, coverage, mutants, gate-level simulation, size, structure,
-crossings, equivalence, RTL match, placement, grid, macros, parasitics,
-corners, sdc, constrained, exceptions and goals (the frozen outline among
-them). It fails slack, clocks, electrical, routing, LVS and DRC, and its
-power and IR checks could not run because the workload was misnamed; both
-pass in a run of their own after the fix. Its verdict is SIGNOFF FAIL, since
-the pending list was written after it. Every failure now stands in
-`signoff/pending` with its figure, among them the clock check, the one own
-check that fails, and `runs/signoff.csv` holds the run's recorded figures.
+The latest `make signoff` ran from a clean checkout at commit 7b8d6f3
+(runs/route_third.rst). Its sign-off run passes the lock, design, bench,
+coverage, mutants, gate-level simulation, size, structure, crossings,
+equivalence, RTL match, placement, grid, macros, parasitics, corners, power,
+IR, sdc, constrained, exceptions and goals (the frozen outline among them),
+and leaves slack, electrical, clocks, routing, DRC and LVS open on the
+pending list. Its verdict was SIGNOFF FAIL on the `record` check alone,
+because `runs/signoff.csv` still held the first run's figures. A second
+whole run on the same database with `--record` wrote this pass's figures
+into `runs/signoff.csv` and ends SIGNOFF OPEN, every failure on the pending
+list (section 6 of the record). Every own check passes
+except the clock check, which stands in `signoff/pending` with the others.
+The first whole run is recorded in runs/signoff_first.rst.
 
 ## Building
 
@@ -118,10 +123,10 @@ checks on the placed database.
 | `make place` | scan swap, global placement, stitching, repair and detailed placement |
 | `make ir_early` | early static IR estimate on the placed block |
 | `make cts` | clock tree with copied gates, scan reorder by clock arrival, electrical and hold repair at SS and FF |
-| `make route` | global route (overflow reported by region) and detailed route; `DRT_END_ITER=1` stops after two iterations, as in this pass |
+| `make route` | global route (overflow reported by region), repair on global-route parasitics and detailed route; `DRT_END_ITER=7` stops after eight iterations, as in the last pass |
 | `make final` | fill, final database, DEF, netlist, GDS, SPEF and routed timing |
 | `make views` | abstract LEF, one Liberty model a corner (SS, FF), netlist and SDC for chip integration |
-| `make eco` | one ECO round on the final database (written, not run in this pass) |
+| `make eco` | one ECO round on the final database (written, not yet run) |
 | `make signoff` | everything from a clean checkout to the GDS, the whole sign-off run, then the own checks |
 | `make clock_tree_case`, `make check_floorplan_case`, `make scan_shift_case` | the own checks on their bad inputs, each of which must fail |
 | `make model` | the Murphi models and their weakened variants (outside CI) |
@@ -129,8 +134,9 @@ checks on the placed database.
 
 Each stage writes its database under `build/flow` and is redone only when the
 content of one of its inputs changes. Thread count is `NUM_THREADS` (4). The
-pass recorded here ran placement with 4 threads, the clock tree and global
-route with 8 and detailed route with 14.
+last pass ran synthesis to the clock tree with 8 threads and the later stages
+and the sign-off run with 12. Its detailed route took 111 minutes and the
+stages of `make signoff`, with its sign-off run and own checks, about four hours.
 
 The project needs these tools where the machine installs them: the `signoff`
 command (the project's sign-off; only SIGNOFF PASS is signed off), Yosys with
