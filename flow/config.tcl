@@ -189,6 +189,35 @@ proc load_stage {odb} {
   read_db $build_dir/$odb
 }
 
+# Every stage that legalizes keeps one placement site free on each side of
+# every cell. Without it the router's first iteration left 50,904 violations
+# on M2, most of them end-of-line keep-outs and shorts between abutting
+# cells' pins (runs/pin_density_trial.rst). The padding lives in the session,
+# not in the database, so each stage sets it after loading; fillers are
+# placed without it.
+set cell_pad_sites [env_or CELL_PAD_SITES 1]
+proc set_cell_padding {} {
+  global cell_pad_sites
+  set_placement_padding -global -left $cell_pad_sites -right $cell_pad_sites
+}
+proc clear_cell_padding {} {
+  set_placement_padding -global -left 0 -right 0
+}
+
+# A whole global route, as the global-route stage makes it and as the repair
+# stage makes it again after legalization. Layer assignment weighs each
+# layer's resistance, so that long nets, the clock tree's among them, leave
+# M2 and M3 for the upper layers. On an earlier pass's tree this took setup
+# at global route from -474 to -445 ps and the clock skew from 193 to 142 ps,
+# with the same overflow. FastRoute spends two to three minutes on each extra
+# congestion iteration, so the route stops after 15 and leaves any overflow
+# to the detailed router.
+proc route_global {congestion_report} {
+  file delete -force $congestion_report
+  global_route -congestion_iterations 15 -congestion_report_file $congestion_report -verbose \
+    -allow_congestion -resistance_aware
+}
+
 # Cells that a stage added (repair buffers, hold buffers, ties) get their
 # supplies from the grid's connection rules before the database is written
 proc save_stage {odb} {

@@ -8,6 +8,7 @@ source flow/utilization.tcl
 
 read_corners {ss ff}
 load_stage 3_3_place.odb
+set_cell_padding
 read_sdc $func_sdc
 
 # The functional SDC holds scan_en and test_mode by case analysis. The flow

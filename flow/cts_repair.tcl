@@ -8,6 +8,7 @@ source flow/utilization.tcl
 
 read_corners {ss ff}
 load_stage 4_2_scan_order.odb
+set_cell_padding
 
 # The port budgets count from the registers' mean clock arrival, which the
 # SDC measures on the built tree when this is set.

@@ -8,6 +8,7 @@ source flow/utilization.tcl
 
 read_corners {ss ff}
 load_stage 3_2_stitch.odb
+set_cell_padding
 read_sdc $func_sdc
 set_macro_clock_advance
 

@@ -7,6 +7,7 @@ source flow/config.tcl
 
 read_corners {ss ff}
 load_stage [env_or ECO_SOURCE 6_final.odb]
+set_cell_padding
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_flow_rc
@@ -129,6 +130,7 @@ set fill_cells {}
 foreach vt {R L SL} {
   lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+clear_cell_padding
 filler_placement $fill_cells
 check_placement -verbose
 global_connect

@@ -8,6 +8,7 @@ source flow/utilization.tcl
 
 read_corners {ss ff}
 load_stage 4_3_cts_repair.odb
+set_cell_padding
 set ::clock_tree_built 1
 read_sdc $func_sdc
 
@@ -22,10 +23,6 @@ set_dont_use $dont_use_cells
 # Global route takes every layer 0.15 down rather than the placement's 0.25.
 # Keeping 35% of M2 and M3 in reserve instead pushed the demand onto M4 and
 # M6 and raised the overflow from 25 to 1,050 tracks.
-#
-# FastRoute spends two to three minutes on each extra iteration, so the stage
-# stops after 15, reports the overflow left by region and leaves it to the
-# detailed router.
 set_global_routing_layer_adjustment $signal_layers 0.15
 
 proc report_slack {step} {
@@ -74,13 +71,7 @@ set start [clock seconds]
 # ------------------------------------------------------------------------------
 
 set congestion_report $report_dir/grt_congestion.rpt
-file delete -force $congestion_report
-# Layer assignment weighs each layer's resistance, so that long nets, the
-# clock tree's among them, leave M2 and M3 for the upper layers. On the last
-# pass's tree this took setup at global route from -474 to -445 ps and the
-# clock skew from 193 to 142 ps, with the same overflow.
-global_route -congestion_iterations 15 -congestion_report_file $congestion_report -verbose \
-  -allow_congestion -resistance_aware
+route_global $congestion_report
 dict for {region count} [congestion_by_region $congestion_report] {
   puts [format "GRT overflow gcells %-14s %6d" $region $count]
 }

@@ -8,6 +8,7 @@ source flow/utilization.tcl
 
 read_corners {ss ff}
 load_stage 5_1_grt.odb
+set_cell_padding
 set ::clock_tree_built 1
 read_sdc $func_sdc
 
@@ -33,7 +34,8 @@ report_slack routed
 # ------------------------------------------------------------------------------
 
 # The repairs work on the parasitics of the global route as it stands; the
-# moved and new cells are routed once, incrementally, after legalization.
+# moved and new cells are routed once, with every other net, after
+# legalization.
 # Rerouting after every move printed no progress in 17 minutes.
 repair_design
 report_slack repair_design
@@ -55,12 +57,18 @@ repair_timing -hold -hold_margin [env_or HOLD_MARGIN 5]
 set_dont_use $hold_cells
 
 # ------------------------------------------------------------------------------
-# Legalization and incremental route
+# Legalization and a whole new global route
 # ------------------------------------------------------------------------------
 
-global_route -start_incremental
+# The release pass at 6ebaf2c legalized and then routed only the moved and
+# new nets incrementally: setup went from +12.1 ps after repair to -48.3 ps
+# (TNS -10.4 ns). A whole route of a copy of that database, legalized again
+# with one site of padding a side, read -3.1 ps (runs/pin_density_trial.rst;
+# the shares of padding and of the whole route are not measured), so the
+# stage routes every net again, as the global-route stage does, for about 16
+# to 20 minutes more.
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/grt_repair_congestion.rpt
+route_global $report_dir/grt_repair_congestion.rpt
 global_connect
 check_placement -verbose
 report_slack legalized
