@@ -54,4 +54,5 @@ Channel blockages, route  grt         -30.8   -522        -5.9    0         \-  
 Fourth pass, repaired     grt_repair  -48.3   -10,448     -1.4    \-        \-      12,486  route_fourth.rst
 Fourth pass, routing      drt iter 8  \-      \-          \-      \-        3,503   12,486  route_fourth.rst
 Padding 1+1, routing      drt iter 0  -3.1    -11         -1.1    0         61,566  12,486  pin_density_trial.rst
+Whole route, repaired     grt_repair  +2.2    0           -10.0   0         \-      12,486  whole_route_trial.rst
 ========================  ==========  ======  ==========  ======  ========  ======  ======  =======================
