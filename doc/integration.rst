@@ -59,7 +59,8 @@ Interface Specification, section 2.8, and in the pin-order list of the flow
 with every cluster and must not change it. The span of each interface on the
 south edge is given in the table below, as the pin stage places the pins
 from the frozen order and outline. No later stage moves them, and the
-positions were read from the abstract of pass 7b8d6f3 (section 9).
+positions were read from the abstract of the release pass at ec0190e
+(section 9).
 
 ==============  ===========  ===========  =====
 Interface       First x, um  Last x, um   Pins
@@ -350,28 +351,30 @@ reported:
 9  Figures of the current database
 ===============================================
 
-The figures of this section come from the clean-checkout pass recorded in
-the run record Clean-checkout pass with the lighter M6 grid, made at commit
-7b8d6f3, whose final database is ``6_final``. That pass does not sign off:
-its routed clock tree, setup and hold misses are listed in
-``signoff/pending``. The figures are therefore placeholders, to be replaced
-from the next final database that signs off.
+The figures of this section come from the release pass, a clean checkout
+built at commit ec0190e and recorded in the run record Clean-checkout pass
+with padding and a whole route, whose final database is ``6_final``. That
+pass does not sign off: its routed setup and hold misses, its slew misses
+and the macro clock leads are listed in ``signoff/pending``. The port
+figures below therefore carry those misses, and are to be replaced from the
+first final database that signs off.
 
 9.1  Clock insertion
 ---------------------
 
 The insertion delay from each clock pin to the clock pins of the block's
 registers is given in the table below, in ps, from ``scripts/clock_tree.tcl``
-on the routed database of pass 7b8d6f3 with its extracted parasitics and the
-functional constraints, derates included.
+on the routed database of the release pass with its extracted parasitics
+and the functional constraints, derates included (own check of
+``make signoff``).
 
 ========  ======  =========  =======  =======  =======  =======
 Clock     Corner  Registers  Min      Mean     Max      Skew
 ========  ======  =========  =======  =======  =======  =======
-``clk``   SS      14,977     314.7    360.9    538.9    224.2
-``clk``   FF      14,977     197.9    229.1    386.4    188.5
-``pclk``  SS      93         100.1    104.5    110.4    10.3
-``pclk``  FF      93         56.1     59.6     63.2     7.1
+``clk``   SS      14,977     284.1    319.0    359.9    75.9
+``clk``   FF      14,977     174.6    195.7    221.5    46.9
+``pclk``  SS      93         102.9    116.8    122.4    19.5
+``pclk``  FF      93         57.1     64.2     67.2     10.1
 ========  ======  =========  =======  =======  =======  =======
 
 The timing models written from the same database carry the clock tree paths
@@ -381,18 +384,19 @@ sink, the SRAM clock pins included, and carry no derate.
 ========  ======  ========  ========
 Clock     Corner  Min       Max
 ========  ======  ========  ========
-``clk``   SS      210.9     533.7
-``clk``   FF      133.1     386.1
-``pclk``  SS      70.2      85.8
-``pclk``  FF      42.2      51.9
+``clk``   SS      189.8     353.9
+``clk``   FF      116.7     219.4
+``pclk``  SS      61.5      85.2
+``pclk``  FF      39.4      51.9
 ========  ======  ========  ========
 
 9.2  Port figures by interface
 -------------------------------
 
 The worst figure of each interface at the block's pins is given in the
-tables below, from the timing models of ``make views`` at commit 867c4be
-with ``VIEW_SOURCE=6_final`` on the database of pass 7b8d6f3. Setup and hold
+tables below, from the timing models of ``make views`` on the final
+database of the release pass (``make views_commit`` in its build, committed
+at 60f9fb4). Setup and hold
 are the values that an input must meet against the rising edge of its clock
 at the clock pin, and clock-to-output is the latest arrival at an output
 after that edge with the functional load (5 fF, 10 fF on the APB outputs).
@@ -408,8 +412,8 @@ The figures at FF are given in the table below.
 .. include:: views_summary_ff.inc
 
 The largest clock-to-output figures come from the valid and ready outputs,
-whose latest paths start at the core reset register, and they carry the
-output budget misses of pass 7b8d6f3 that stand in ``signoff/pending``.
+whose latest paths start at the core reset register. Sign-off's port
+budget checks pass on this database.
 
 9.3  Models against the block's own timing
 -------------------------------------------
@@ -435,13 +439,14 @@ The comparison at FF is given in the table below, in ps.
 .. include:: views_compare_ff.inc
 
 The input checks of both models equal the block's figures without derates to
-0.1 ps, and the on-chip variation that the model leaves out is worth 8 to
-49 ps at SS and 5 to 33 ps at FF. The latest clock-to-output lies 5 to 26 ps
-above the block's figure without derates, from the load model, and within
-about 47 ps of the derated figure. The earliest clock-to-output of the model
-is its latest arc, which lies up to 656 ps above the block's earliest arrival
-where the latest path starts at the reset register, so a hold check at a
-receiver of these outputs must use the block's own earliest figure.
+0.1 ps, and the on-chip variation that the model leaves out is worth 6 to
+44 ps at SS and 4 to 26 ps at FF. The latest clock-to-output lies 12 to
+27 ps (SS) and 6 to 12 ps (FF) above the block's figure without derates,
+from the load model, and within 16 ps (SS) and 11 ps (FF) of the derated
+figure. The earliest clock-to-output of the model is its latest arc, which
+lies 39 to 56 ps (SS) and 21 to 32 ps (FF) above the block's earliest
+arrival, so a hold check at a receiver of these outputs must use the block's
+own earliest figure less that margin.
 
 9.4  Power and IR drop
 -----------------------
@@ -477,7 +482,7 @@ by ``scripts/ir_map.py`` (0.70 V).
 9.5  Scan chains
 -----------------
 
-The chains of the final database of pass 7b8d6f3, traced by
+The chains of the final database of the release pass, traced by
 ``scripts/check_scan.tcl``, are given in the table below. Every chain shifted
 in the simulation of the routed netlist by ``scripts/scan_shift.sh``.
 

@@ -55,4 +55,7 @@ Fourth pass, repaired     grt_repair  -48.3   -10,448     -1.4    \-        \-  
 Fourth pass, routing      drt iter 8  \-      \-          \-      \-        3,503   12,486  route_fourth.rst
 Padding 1+1, routing      drt iter 0  -3.1    -11         -1.1    0         61,566  12,486  pin_density_trial.rst
 Whole route, repaired     grt_repair  +2.2    0           -10.0   0         \-      12,486  whole_route_trial.rst
+Fifth pass, route         grt         -24.2   -235        -0.6    0         \-      12,466  route_fifth.rst
+Fifth pass, repaired      grt_repair  +0.1    0           -4.6    0         \-      12,496  route_fifth.rst
+Fifth pass, routed        final       -107.2  -45,107     -6.0    0         0       12,496  route_fifth.rst
 ========================  ==========  ======  ==========  ======  ========  ======  ======  =======================
