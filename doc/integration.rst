@@ -452,21 +452,21 @@ own earliest figure less that margin.
 -----------------------
 
 The power on the workload run (``test=workload,seed=1``, 8,393 ns) and the
-static IR drop were measured by the sign-off run of pass 7b8d6f3 at the
+static IR drop were measured by the sign-off run of the release pass at the
 typical corner. The figures are given in the table below. They are
 estimates (section 8).
 
 =====================================  =================================================
 Item                                   Figure
 =====================================  =================================================
-Total power                            133.3 mW
-SRAM macros                            117.0 mW: 80.2 mW of Liberty power and 36.8 mW fixed
-Each context macro                     6.44 mW (4.44 mW of Liberty power and 2.0 mW fixed)
-Each profile macro                     3.48 mW (2.28 mW of Liberty power and 1.2 mW fixed)
-Standard cells                         16.3 mW: clock 6.9, sequential 4.5, combinational 4.9
-Leakage, included above                2.8 mW
-Static IR drop on VDD                  1.01% (7.07 mV at 0.70 V), at the SRAM g_bank[1].u_bank.g_deep[1].u_ram_hi
-Static IR drop on VSS                  1.12% (7.85 mV), at a clock buffer near the centre of the die
+Total power                            136.9 mW
+SRAM macros                            117.0 mW, of which 36.8 mW fixed (2.0 mW for each
+                                       of the 16 context macros, 1.2 mW for each of the
+                                       4 profile macros)
+Standard cells                         20.0 mW: clock 8.1, sequential 6.9, combinational 5.0
+Leakage, included above                2.7 mW
+Static IR drop on VDD                  1.00% (7.02 mV at 0.70 V), at the SRAM g_bank[1].u_bank.g_deep[1].u_ram_hi
+Static IR drop on VSS                  1.00% (6.97 mV), at the macro clock buffer clkbuf_macro_4 near the centre of the die
 Limit on each rail                     2%
 =====================================  =================================================
 
@@ -477,7 +477,7 @@ own supply pins. The picture was drawn from the sign-off run's voltage files
 by ``scripts/ir_map.py`` (0.70 V).
 
 .. image:: ../runs/ferrara_lks_ir.png
-   :alt: Static IR drop on VDD and VSS of pass 7b8d6f3
+   :alt: Static IR drop on VDD and VSS of the release pass
 
 9.5  Scan chains
 -----------------

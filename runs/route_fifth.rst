@@ -119,3 +119,103 @@ Clock on the extracted parasitics (``scripts/clock_tree.tcl``, own check of
 ``make signoff``): insertion 359.9 ps and skew 75.9 ps at SS, both within
 the limits of 450 and 80 ps; 9 of the 20 macro leads at FF within 40 to
 60 ps, from -9.6 to 64.9 ps, the two profile macros of half 1 lowest.
+
+4  Sign-off run
+===============
+
+The views were written from ``6_final`` (``make views``, 4 minutes) and
+committed by ``make views_commit`` at 60f9fb4. A first sign-off run
+(``make signoff NUM_THREADS=12 SIGNOFF_FLAGS=--record`` in the clone at
+60f9fb4, same build) failed only on the pending list: routing, drc, lvs and
+clocks passed every item and reported "nothing fails under the pending row
+... remove the row". The rows were removed and the others brought to this
+pass's figures at 998b11f, and the run was repeated in the clone at
+998b11f, with every stage up to date. Its last line::
+
+   SIGNOFF OPEN ferrara_lks (not signed off): 27 passed; open: slack,
+   electrical; not applicable: frozen, antenna, levels, faults, record
+
+==============  ==============================================================
+Check           Result
+==============  ==============================================================
+slack           open: setup -107.2 ps at SS in func (2,020 of 34,159
+                endpoints, 45.15 ns in all); hold -1.7 ps at FF in func and
+                shift (2 endpoints, scan hops)
+electrical      open: 707 pins over the slew limit at SS (worst 0.510 ns at
+                ``place20238/A``), 338 at TT, 350 at FF; 1 capacitance miss
+                (24.9 fF against 23.0 fF at ``_071241_/Y``)
+routing         pass (6 of 6)
+drc             pass (3 of 3; the deck ran on 68 of 338 windows)
+lvs             pass (7 of 7; SRAMs as their LEF pins, no device extraction
+                in the kit)
+clocks          pass (16 of 16), port skew included
+ir              pass: VDD 1.00% (7.02 mV), VSS 1.00% (6.97 mV)
+power           pass: 136.9 mW on the workload at TT (SRAMs 117.0 mW, cells
+                20.0 mW, leakage 2.7 mW)
+other checks    pass: lock, rebuilt, design, bench, size, placement,
+                structure, grid, coverage, crossings, equiv, mutants, macros,
+                gatesim, parasitics, corners, rtl, exceptions, constrained,
+                sdc, goals
+==============  ==============================================================
+
+Own checks of ``make signoff`` on the same database: xcheck_reset,
+scan_shift (48 chains), check_scan (15,055 flops, at most 319 a chain),
+check_floorplan, check_sources, slvt_share (8.9%) and check_lef pass;
+clock_tree fails on 11 of the 20 macro leads (section 3).
+
+5  ECO round on this database (trial)
+=====================================
+
+``flow/eco.tcl`` was run on a copy of this build (``6_final`` and its SPEF)
+with 4 threads beside the sign-off runs. It is the first round on a routed
+database of this design. Its repairs, on the extracted parasitics with wire
+load models for new nets (EST-0027):
+
+* repair_design: 102 nets with slew misses and 1 capacitance miss, 95
+  buffers inserted and 4 cells resized;
+* repair_timing -setup: 811 cells resized (691 of them to a faster Vt),
+  1 buffer, 3 clones, 36 pin swaps; its own estimate ended at -3.9 ps
+  (``RSZ-0062``, one endpoint left);
+* repair_timing -hold: 268 hold buffers, estimate +5.0 ps.
+
+Legalization moved 367 cells (at most 13.4 um). The wires of 2,686 changed
+nets were removed and the router run at its default iterations. Its first
+iteration worked over the whole die (28.4 minutes at 4 threads) and left
+22,495 violations, then 2,972, 1,952, 341, 82, 13, 6, 6 and 2 after
+iterations 1 to 8, and it was still at 2 in its nineteenth iteration when
+this record was written.
+
+6  Open items by class
+======================
+
+==================================  =========================  ==========================
+Class                               Previous pass (7b8d6f3,    This pass (ec0190e,
+                                    last routed)               routed)
+==================================  =========================  ==========================
+Estimate against route              430 ps gap                 global route -24.2 ps,
+                                                               +0.1 ps after repair
+Clock gate enables                  -474.1 ps at global route  not among the global-route
+                                                               worst paths; routed worst
+                                                               is a step gate enable
+                                                               behind a slew miss
+Output budget                       -304.5 ps                  passes: output setup at SS
+                                                               +126.4 ps (sign-off
+                                                               ``slack``)
+Clock tree, insertion and skew      538.9 / 224.2 ps           359.9 / 75.9 ps, pass
+Macro clock leads                   2 of 20 within 40-60 ps    9 of 20, open
+Hold                                -123.1 ps, 625 endpoints   -1.7 ps, 2 endpoints, open
+Electrical                          1,798 slew, 4 capacitance  707 slew, 1 capacitance,
+                                                               open
+Routing, DRC, LVS                   160 violations, 5 rules,   0 violations, pass, pass
+                                    31 shorts
+Setup                               -612.2 ps                  -107.2 ps, open
+ECO round                           not run                    trial on this database
+                                                               (section 5), not yet in
+                                                               ``make signoff``
+==================================  =========================  ==========================
+
+The open setup, hold and slew items share one cause: nothing repairs on the
+parasitics of the last route. The next pass's change is to make the ECO
+round part of ``make signoff`` once its trial has finished with a clean
+route, and to repair electrically once more after the GRT repair's whole
+new route.

@@ -11,52 +11,75 @@ project's own Yosys and OpenROAD scripts.
 
 ![Routed block](runs/ferrara_lks_route.png)
 
-The picture shows the routed block of the last whole pass, at commit 7b8d6f3
+The picture shows the routed block of the release pass at commit ec0190e
 (die, macros dark, standard cells blue, fillers left out). The context store
 sits in the north centre, the two profile copies in the north corners, and
 the 1,529 fabric pins along the south edge.
 
 ## Release
 
-The block is **not signed off**, and release 1.0 is not yet tagged. The
-release pass is a clean clone at commit 6ebaf2c with the RTL change after
-freeze and the channel blockages (runs/route_fourth.rst). Its detailed
-routing was stopped in the tenth of its 24 iterations, with 3,503 violations
-left after the ninth, because the count fell by only 400 to 500 an
-iteration at 10 to 14 minutes each. It has no routed database. A routed
-database, its whole sign-off run and the views written from it are the
-release's remaining steps. The last whole sign-off run is that of the pass
-at 7b8d6f3, which predates the RTL change (runs/route_third.rst).
+Release 1.0 is tagged `v1.0`. The block is **not signed off**: the
+clean-checkout run of the release ends SIGNOFF OPEN, with setup and hold
+slack and slew open on its routed database and every other sign-off check
+passing, and the project's own clock check fails on the macro clock leads.
+The tag marks the commit that adds the release's records to 998b11f; RTL,
+constraints, flow and sign-off configuration are those of 998b11f.
+
+The release pass is a clean clone at commit ec0190e built into an empty
+folder with 12 threads (`make views NUM_THREADS=12 DRT_END_ITER=9`,
+runs/route_fifth.rst). Its router converged to no violations in ten
+iterations (88 minutes). Its views were committed at 60f9fb4 and the pending
+list brought to its figures at 998b11f. The sign-off run of the release is
+`make signoff NUM_THREADS=12 SIGNOFF_FLAGS=--record` in that clone at
+998b11f, on the same build, whose stages were all up to date. It ends SIGNOFF OPEN: 27 checks pass
+(routing, DRC, LVS, clocks, IR and power among them), slack and electrical
+are open on the pending list, and of the own checks only `clock_tree` fails.
+
+What remains (each stands in `signoff/pending` with its figure and cause):
+
+- setup at SS, -107.2 ps on 2,020 of 34,159 endpoints, and hold at FF,
+  -1.7 ps on two scan hops. The GRT repair's electrical repair ran before
+  its last, whole global route, and no stage repairs on the extracted
+  parasitics, so the worst paths run through nets over the slew limit. The
+  ECO round (`make eco`) repairs them on the extracted parasitics but is not
+  yet part of `make signoff` (its trial on this database is in the record);
+- electrical: 707 pins over the 320 ps slew limit at SS and one over its
+  capacitance limit, from the same cause;
+- 11 of the 20 macro clock leads lie outside 40 to 60 ps at FF (own
+  `clock_tree` check); the tree's insertion (359.9 ps) and skew (75.9 ps)
+  pass;
+- the bench run `apb_boundary` fails: a write whose setup phase is sampled
+  at the pclk edge at which the APB internal reset asserts is performed but
+  ends with `pslverr`, against the Interface Specification, section 8.3. The
+  run stays out of the bench list and its miss is listed under its own key.
 
 The hand-off views committed under `views/` (LEF abstract, Liberty at SS and
-FF) come from the routed database of pass 7b8d6f3. The pins, outline and
-port budgets they carry are frozen, and their timing figures are replaced by
-`make views_commit` from the release pass. Chip integration reads
+FF) come from the release pass's final database. Chip integration reads
 doc/integration.rst.
 
 ## Targets
 
 The table gives each target of the requirements against the latest measured
-figure, with the run and commit that gave it. Figures marked "release pass"
-come from the pass at 6ebaf2c, up to its repair on global-route parasitics.
-Routed figures come from the last whole sign-off run at 7b8d6f3, before the
-RTL change, the channel blockages and the repairs after the tree.
+figure, with the run and commit that gave it. "Release pass" is the pass at
+ec0190e with its sign-off run at 998b11f; "routed" figures are on its
+extracted parasitics.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 800 MHz at SS | release pass: setup -30.8 ps on global route before repair, +12.1 ps after setup repair, -48.3 ps after legalization and the incremental route; routed at 7b8d6f3: -612.2 ps | `flow/grt.tcl`, `flow/grt_repair.tcl`; sign-off `slack` |
-| Hold | met at SS and FF | release pass: -1.4 ps at FF after the global-route repair; routed at 7b8d6f3: -123.1 ps | `flow/grt_repair.tcl`; sign-off `slack` |
-| Cells | about 50,000 (ceiling 100,000) | release pass: 75,249 synthesized (15,070 flops), 82,426 after the global-route repair | `make synth`, `flow/grt_repair.tcl` |
-| SLVT share | at most 28% | 8.6% of the cells at global placement (CI at fe8e6c6); 10.0% routed at 7b8d6f3 | `scripts/slvt_share.tcl` |
-| Starting utilization | 50% of the area free of macros and halos | 51.0% at the start of placement, 56.0% after the global-route repair (release pass) | `scripts/check_floorplan.tcl` (CI at fe8e6c6), utilization report |
+| Clock | 800 MHz at SS | release pass: setup -24.2 ps on global route, +0.1 ps after the GRT repair and its whole new route, -107.2 ps routed (2,020 endpoints, TNS -45.2 ns) | `flow/grt.tcl`, `flow/grt_repair.tcl`; sign-off `slack` |
+| Hold | met at SS and FF | release pass: -4.6 ps at FF after the GRT repair; -1.7 ps routed (2 endpoints, scan hops) | `flow/grt_repair.tcl`; sign-off `slack` |
+| Cells | about 50,000 (ceiling 100,000) | release pass: 75,249 synthesized (15,070 flops), 82,537 routed | `make synth`, sign-off `size` |
+| SLVT share | at most 28% | 8.9% of the routed cells (release pass) | `scripts/slvt_share.tcl` |
+| Starting utilization | 50% of the area free of macros and halos | 51.0% at the start of placement, 56.1% routed (release pass) | `scripts/check_floorplan.tcl`, utilization report |
 | Outline | 2:1, frozen at RTL freeze | 259.74 x 129.87 um die, 257.58 x 127.71 um core | `make floorplan`, sign-off `goals` |
-| Sustained rate | at most 4 cycles per context | 2,688 cycles for 672 contexts = 4.0 | bench `+test=workload` on the RTL after freeze, c2f42d9 |
-| Key read | at most 6 cycles from any bank | 5 on every bank | bench `+test=latency`, c2f42d9 |
-| Reply to request | at most 11 cycles | 10 on every channel | bench `+test=latency`, c2f42d9 |
-| Scan chains | at most 500 flops | 48 chains, 15,055 flops, at most 319 a chain (release pass); every chain shifts in simulation of the stitched placement (CI at fe8e6c6) | `scripts/check_scan.tcl`, `scripts/scan_shift.sh` |
-| Static IR drop | at most 2% per rail (estimate) | 1.01% VDD, 1.12% VSS at 133.3 mW on the workload, fed at the 30 um bump points (7b8d6f3) | sign-off `ir` and `power` |
-| South pin order | the fabric's order | placed pins in the order of `flow/pin_order.txt` (CI at fe8e6c6) | `scripts/check_floorplan.tcl` |
-| Clock tree (Design Specification, section 6.1) | insertion at most 450 ps and skew at most 80 ps at SS, macro lead 40 to 60 ps at FF | release pass at global route: insertion 369.0 ps, skew 76.4 ps, 10 of 20 macro leads within 40 to 60 ps; routed at 7b8d6f3: 539 ps, 224 ps, 2 of 20 | `scripts/clock_tree.tcl` |
+| Sustained rate | at most 4 cycles per context | 2,688 cycles for 672 contexts = 4.0 | bench `+test=workload`, sign-off `bench` (release pass) |
+| Key read | at most 6 cycles from any bank | 5 on every bank | bench `+test=latency` (release pass) |
+| Reply to request | at most 11 cycles | 10 on every channel | bench `+test=latency` (release pass) |
+| Scan chains | at most 500 flops | 48 chains, 15,055 flops, at most 319 a chain; every chain shifts in simulation of the routed netlist (release pass) | `scripts/check_scan.tcl`, `scripts/scan_shift.sh` |
+| Static IR drop | at most 2% per rail (estimate) | 1.00% VDD (7.02 mV), 1.00% VSS (6.97 mV) at 136.9 mW on the workload, fed at the 30 um bump points (release pass) | sign-off `ir` and `power` |
+| South pin order | the fabric's order | placed pins and abstract pins in the order of `flow/pin_order.txt` (release pass) | `scripts/check_floorplan.tcl`, `scripts/check_lef.tcl` |
+| Routing, DRC, LVS | clean | router 0 violations; sign-off `routing`, `drc` and `lvs` pass (release pass) | `flow/drt.tcl`; sign-off |
+| Clock tree (Design Specification, section 6.1) | insertion at most 450 ps and skew at most 80 ps at SS, macro lead 40 to 60 ps at FF | routed: insertion 359.9 ps, skew 75.9 ps, 9 of 20 macro leads within 40 to 60 ps (release pass) | `scripts/clock_tree.tcl` |
 
 IR figures rest on fixed macro powers and typical-only SRAM views, so they are
 estimates. The block is flat, so there is no timing across levels to run.
@@ -74,40 +97,23 @@ in-flight table take their enables from local flops.
 
 Closed: the specification (doc/), the protocol models (`make model`), the
 RTL at full size, the self-checking testbench with its twelve runs (one of
-them a listed miss, below), constraints for modes `func` and `shift`, a flow
-from RTL to a routed, filled and streamed GDS with `make signoff` (run whole
-last at 7b8d6f3), the hand-off views and their checks, and the integration
-notes. The estimate gap
-between placement and global route is closed at its cause: logic of the
-halves in the macro channels sent nets round the columns, and soft
-blockages over the channels during global placement took setup at global
-route from -411.0 to -30.8 ps with no overflow (runs/estimate_trial.rst).
-The clock tree holds its skew and insertion at global route (76.4 ps and
-369.0 ps against 80 and 450). CI passes in 19 to 35 minutes with the
-machine's load.
+them a listed miss, above), constraints for modes `func` and `shift`, a flow
+from RTL to a routed, filled and streamed GDS with `make signoff`, routing,
+DRC and LVS clean in sign-off, the clock tree's insertion and skew, port
+skew, the hand-off views and their checks, and the integration notes. Fixed
+at their causes on the way (each with its record in runs/): logic of the
+halves in the macro channels (soft blockages in global placement, setup at
+global route -411.0 to -30.8 ps, runs/estimate_trial.rst), pin density
+round abutting cells (one site of padding a side in every legalization,
+router's first iteration 92,859 to 61,639 violations and convergence in ten
+iterations, runs/pin_density_trial.rst and runs/route_fifth.rst), and the
+incremental route after the GRT repair (a whole route, -48.3 to +2.2 ps on
+the same cells, runs/whole_route_trial.rst). CI passes in 19 to 35 minutes
+with the machine's load.
 
-Open, in the order they would be taken. The sign-off items among them stand
-in `signoff/pending` with their figures from the last whole sign-off run
-(7b8d6f3), which predates the fixes above.
-
-- detailed routing of the release pass converges slowly: 92,859 violations
-  after the first iteration and 3,503 after the ninth, mostly on M2 round
-  the cell pins. A padding of one site on each side of every cell, tried on
-  the repaired database, cut the first iteration to 61,566 (M2 from 50,904
-  to 34,367) in 26 minutes instead of 35 (runs/pin_density_trial.rst). The
-  padding from global placement on, through every legalization, is the next
-  pass's change;
-- routed setup and hold, slew, port skew, routing, DRC and LVS of the
-  release pass are not yet measured;
-- the macro clock leads: the tree's macro pass does not converge, and 10 of
-  20 leads lie within 40 to 60 ps at global route;
-- the ECO round (`make eco`) is scripted and was run on a small routed
-  block, but not yet on this design's routed database, so `make signoff`
-  signs off the final stage's database `6_final`;
-- the bench run `apb_boundary` fails: a write whose setup phase is sampled
-  at the pclk edge at which the APB internal reset asserts is performed but
-  ends with `pslverr`, against the Interface Specification, section 8.3. The
-  run stays out of the bench list and its miss is listed under its own key.
+Open, in the order they would be taken: the ECO round on the extracted
+parasitics inside `make signoff` (setup, hold and slew above), and the macro
+clock leads, for which the tree's macro pass does not converge.
 
 ## Sign-off
 
@@ -125,11 +131,9 @@ and pin access (`scripts/check_lef.tcl`). Each own check has been seen to
 fail on a bad input (`tests/cases/`). `SIGNOFF_FLAGS=--record` writes the
 run's figures into `runs/signoff.csv`.
 
-The last whole sign-off run was made on the pass at 7b8d6f3
-(runs/route_third.rst). It ends SIGNOFF OPEN, with slack, electrical,
-clocks, routing, DRC and LVS on the pending list and every other check
-passing, and the own clock check fails. Its figures are in
-`runs/signoff.csv`.
+The last whole sign-off run is that of the release (above), at 998b11f:
+SIGNOFF OPEN with slack and electrical open, and the own `clock_tree` check
+failing on the macro clock leads. Its figures are in `runs/signoff.csv`.
 
 ## Building
 
@@ -182,11 +186,11 @@ timing-driven buffering on one thread, which more threads do not shorten.
 
 Each stage writes its database under `build/flow` and is redone only when the
 content of one of its inputs changes. Thread count is `NUM_THREADS` (4), which
-CI sets for itself as above. The release run took its stages up to global
-route from a build with 4 threads (12 for synthesis to scan insertion) and
-ran the global-route repair and detailed routing with 12
-(runs/route_fourth.rst). Its detailed routing took 35 minutes for the first
-iteration and 10 to 14 for each from the sixth on.
+CI sets for itself as above. The release pass ran every stage with 12
+threads from an empty folder: synthesis 5 minutes, placement 37, the tree
+and its repair 17, global route 16, the GRT repair with its whole new route
+20, detailed routing 90, fill and the final stage 5, the views 4, and the
+sign-off run with the own checks about 55 (runs/route_fifth.rst).
 
 The project needs these tools where the machine installs them: the `signoff`
 command (the project's sign-off; only SIGNOFF PASS is signed off), Yosys with
