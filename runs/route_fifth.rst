@@ -182,8 +182,21 @@ Legalization moved 367 cells (at most 13.4 um). The wires of 2,686 changed
 nets were removed and the router run at its default iterations. Its first
 iteration worked over the whole die (28.4 minutes at 4 threads) and left
 22,495 violations, then 2,972, 1,952, 341, 82, 13, 6, 6 and 2 after
-iterations 1 to 8, and it was still at 2 in its nineteenth iteration when
-this record was written.
+iterations 1 to 8, and stayed at 2 to its last iteration (the 60th is the last
+that the log names), in about 110 minutes in all. The stage then stopped at its own
+placement check after filling (``eco.tcl`` line 135)::
+
+   [WARNING DPL-0011] Padding check failed (34).
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The 34 cells it lists are repair buffers and resized cells (for example
+``place20871 (BUFx12f_ASAP7_75t_SL) overlaps _078422_``) next to
+unchanged ones. The stage had cleared the padding before placing the
+fillers, so the check still applied it; why, and whether the cells abut
+or overlap, was not looked into. No ``7_eco`` database was written, so
+the round's slack on the routed database is not measured. The padding
+that commit ec0190e put into the ECO stage had not run before this trial:
+it is a fault of the stage, found here, and stays open with the ECO round.
 
 6  Open items by class
 ======================
@@ -210,12 +223,13 @@ Routing, DRC, LVS                   160 violations, 5 rules,   0 violations, pas
                                     31 shorts
 Setup                               -612.2 ps                  -107.2 ps, open
 ECO round                           not run                    trial on this database
-                                                               (section 5), not yet in
+                                                               stopped at its placement
+                                                               check (section 5); not in
                                                                ``make signoff``
 ==================================  =========================  ==========================
 
 The open setup, hold and slew items share one cause: nothing repairs on the
 parasitics of the last route. The next pass's change is to make the ECO
-round part of ``make signoff`` once its trial has finished with a clean
-route, and to repair electrically once more after the GRT repair's whole
-new route.
+round part of ``make signoff`` once its padding fault is mended and its
+trial has finished with a clean route, and to repair electrically once more
+after the GRT repair's whole new route.

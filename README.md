@@ -42,7 +42,10 @@ What remains (each stands in `signoff/pending` with its figure and cause):
   its last, whole global route, and no stage repairs on the extracted
   parasitics, so the worst paths run through nets over the slew limit. The
   ECO round (`make eco`) repairs them on the extracted parasitics but is not
-  yet part of `make signoff` (its trial on this database is in the record);
+  yet part of `make signoff`. Its trial on this database routed to 2
+  violations and then stopped at its own placement check (34 padding
+  misses beside new and resized cells), a fault of the stage that the
+  trial found (runs/route_fifth.rst, section 5);
 - electrical: 707 pins over the 320 ps slew limit at SS and one over its
   capacitance limit, from the same cause;
 - 11 of the 20 macro clock leads lie outside 40 to 60 ps at FF (own
@@ -109,10 +112,12 @@ router's first iteration 92,859 to 61,639 violations and convergence in ten
 iterations, runs/pin_density_trial.rst and runs/route_fifth.rst), and the
 incremental route after the GRT repair (a whole route, -48.3 to +2.2 ps on
 the same cells, runs/whole_route_trial.rst). CI passes in 19 to 35 minutes
-with the machine's load.
+with the machine's load; a dry run of `.ci/run` from a clean clone at
+85ecece with an empty HOME took 23 minutes, all six parts passing.
 
-Open, in the order they would be taken: the ECO round on the extracted
-parasitics inside `make signoff` (setup, hold and slew above), and the macro
+Open, in the order they would be taken: the ECO stage's padding fault,
+the ECO round on the extracted parasitics inside `make signoff` (setup,
+hold and slew above), and the macro
 clock leads, for which the tree's macro pass does not converge.
 
 ## Sign-off
