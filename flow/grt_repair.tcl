@@ -17,8 +17,8 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_flow_rc
 set_flow_layers
 # The same reserve as global route (flow/grt.tcl)
-set_global_routing_layer_adjustment M2-M3 0.15
-set_global_routing_layer_adjustment M4-M7 0.05
+set_global_routing_layer_adjustment M2-M4 0.15
+set_global_routing_layer_adjustment M5-M7 0.05
 set_dont_use $dont_use_cells
 set_flow_fanout
 
