@@ -171,21 +171,6 @@ proc set_flow_rc {} {
   }
 }
 
-# Every repair keeps a signal net to at most this many loads. Without a
-# limit, placement's repair made one buffer drive 98 loads of the reply
-# tag's tree over a 70 um span, and the 20 worst routed endpoints of the
-# pass at 1070004 all passed through that net or two others of 34 and 25
-# loads, each with one routed wire of 75 to 88 ps to a far load where the
-# placement estimate gave 37 ps (runs/route_sixth.rst, section 3). Of the
-# 35 nets over the slew limit after that pass's ECO round, the widest had 46
-# to 72 loads. The limit is the flow's own and is not in the SDC that
-# sign-off reads. Clock nets are left to the tree.
-set max_fanout [env_or MAX_FANOUT 24]
-proc set_flow_fanout {} {
-  global max_fanout
-  set_max_fanout $max_fanout [current_design]
-}
-
 proc set_flow_layers {} {
   global signal_layers clock_layers
   set_routing_layers -signal $signal_layers -clock $clock_layers

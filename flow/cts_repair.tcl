@@ -23,7 +23,6 @@ set_flow_rc
 set_wire_rc -clock -layer M5
 set_flow_layers
 set_dont_use $dont_use_cells
-set_flow_fanout
 
 proc report_slack {step} {
   estimate_parasitics -placement

@@ -19,7 +19,6 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_flow_rc
 set_flow_layers
 set_dont_use $dont_use_cells
-set_flow_fanout
 
 proc report_slack {step} {
   global report_dir

@@ -13,7 +13,6 @@ read_sdc $func_sdc
 set_flow_rc
 set_flow_layers
 set_dont_use $dont_use_cells
-set_flow_fanout
 
 # Extracted parasitics of the routed database, read for each corner
 set spef [env_or ECO_SPEF $build_dir/6_final.spef]

@@ -21,13 +21,12 @@ set_flow_layers
 set_dont_use $dont_use_cells
 
 # Global route keeps 15% of M2 to M4 in reserve for the detailed router's
-# pin access and the vias down to it, rather than the placement's 25%;
-# keeping 35% on M2 and M3 pushed the demand onto M4 and M6 and raised the
-# overflow from 25 to 1,050 tracks. M5 to M7 keep 5%: with 15% there too,
+# pin access and the vias down to it, rather than the placement's 25%.
+# Keeping 35% on M2 and M3 pushed the demand onto M4 and M6 and raised the
+# overflow from 25 to 1,050 tracks. M5 to M7 keep 5%, because with 15% there
 # the netlist of f7dc67a detoured critical nets round horizontal congestion
-# (-291.0 ps, 17 overflowing gcells). With 5% on M4 as well, the detailed
-# router stalled south of bank 1 with 417 violations after 13 iterations
-# (runs/route_seventh.rst, section 3; runs/route_eighth.rst, section 1).
+# (runs/route_seventh.rst, section 3). With 5% on M4 as well, the detailed
+# router stalled south of bank 1 (runs/route_eighth.rst, section 1).
 set_global_routing_layer_adjustment M2-M4 0.15
 set_global_routing_layer_adjustment M5-M7 0.05
 

@@ -20,7 +20,6 @@ set_flow_layers
 set_global_routing_layer_adjustment M2-M4 0.15
 set_global_routing_layer_adjustment M5-M7 0.05
 set_dont_use $dont_use_cells
-set_flow_fanout
 
 proc report_slack {step} {
   estimate_parasitics -global_routing
