@@ -79,4 +79,10 @@ ECO taps on sixth pass    eco final   -50.2   -1,828      -20.6   \-        0   
 Upper reserve, 054a5f6    grt         -12.3   -292        -3.6    0         \-      12,535  route_seventh.rst
 Upper reserve, GRT rep.   grt_repair  -10.0   -38         -1.8    0         \-      \-      route_seventh.rst
 Upper reserve, routed     drt it. 12  \-      \-          \-      \-        417     \-      route_seventh.rst
+M4 at 15%, GRT, 98e06de   grt         -19.6   -214        -5.3    0         \-      \-      route_eighth.rst
+M4 at 15%, GRT repair     grt_repair  -10.0   -72         +0.1    0         \-      12,585  route_eighth.rst
+M4 at 15%, routing        drt it. 17  \-      \-          \-      \-        119     12,585  route_eighth.rst
+No fanout limit, GRT      grt         -14.0   -276        -4.4    0         \-      \-      route_eighth.rst
+No fanout limit, repair   grt_repair  +9.1    0           -1.1    0         \-      12,427  route_eighth.rst
+No fanout limit, routing  drt iter 9  \-      \-          \-      \-        433     12,427  route_eighth.rst
 ========================  ==========  ======  ==========  ======  ========  ======  ======  =======================
