@@ -127,10 +127,65 @@ set_dont_use $hold_cells
 # final placement check found after two hours of routing. Where a new cell
 # finds no free site among the locked ones (DPL-0036), its neighbours are let
 # move too.
+#
+# Cells round the markers that the main route left also stay free, with one
+# more site of padding a side. After ten iterations the main route of the
+# pass at 503a323 had all of its 242 markers in one crowded box south of
+# bank 1, where an earlier pass's router stalled (runs/route_eighth.rst,
+# sections 1 and 4). Spreading the cells there gives their pins room, and
+# their nets are routed again with the others. Clock drivers stay where
+# they are, so that the tree keeps its arrivals.
+set spread_margin [expr {round([env_or ECO_SPREAD_MARGIN 3.0] * [$block getDbUnitsPerMicron])}]
+set spread_sites  [expr {$cell_pad_sites + 1}]
+set markers {}
+set marker_report $report_dir/drt_violations.rpt
+set text ""
+if {[file exists $marker_report]} {
+  set handle [open $marker_report r]
+  set text [read $handle]
+  close $handle
+}
+foreach line [split $text "\n"] {
+  if {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line -> x1 y1 x2 y2]} {
+    lappend markers [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * [$block getDbUnitsPerMicron])}}]
+  } elseif {[string match "violation type*" $line] || [string trim $line] eq "" || [string match "*srcs:*" $line]} {
+    continue
+  } else {
+    error "ECO: unparsed line in the main route's violation report: $line"
+  }
+}
+
+set spread [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set drives_clock 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set drives_clock 1
+    }
+  }
+  if {$drives_clock} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach marker $markers {
+    lassign $marker x1 y1 x2 y2
+    if {[$box xMax] >= $x1 - $spread_margin && [$box xMin] <= $x2 + $spread_margin &&
+        [$box yMax] >= $y1 - $spread_margin && [$box yMin] <= $y2 + $spread_margin} {
+      dict set spread [$inst getName] 1
+      dpl::set_padding_inst $inst $spread_sites $spread_sites
+      break
+    }
+  }
+}
+puts "ECO main-route markers [llength $markers], cells spread round them [dict size $spread]"
+
 set locked {}
 dict for {name master} $masters {
   set inst [$block findInst $name]
-  if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
+  if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED" || [dict exists $spread $name]} {
     continue
   }
   if {[footprint [$inst getMaster]] eq $master} {
@@ -138,7 +193,7 @@ dict for {name master} $masters {
     lappend locked $inst
   }
 }
-puts "ECO cells locked [llength $locked], free [expr {[dict size $masters] - [llength $locked]}] resized or removed"
+puts "ECO cells locked [llength $locked], free [expr {[dict size $masters] - [llength $locked]}] resized, removed or spread"
 set legalized [expr {![catch {detailed_placement} message]}]
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -151,6 +206,9 @@ if {!$legalized} {
 # The placement is checked before routing, without padding, as the final
 # check sees it, so that an overlap stops the stage before the router runs.
 clear_cell_padding
+dict for {name unused} $spread {
+  dpl::set_padding_inst [$block findInst $name] 0 0
+}
 check_placement -verbose
 
 # ------------------------------------------------------------------------------

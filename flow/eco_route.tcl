@@ -45,9 +45,12 @@ proc destroy_wires_at {pin} {
   puts "ECO DRT-1231 at $pin: wires of net [$net getName] taken up"
 }
 
+# ECO_DRT_END_ITER stops the router early, as DRT_END_ITER does in the main
+# route, for a round whose routing is judged but not finished
 proc eco_detailed_route {} {
   global report_dir
   detailed_route \
+    -droute_end_iter      [env_or ECO_DRT_END_ITER 64] \
     -output_drc           $report_dir/eco_violations.rpt \
     -verbose              1
 }
