@@ -86,3 +86,121 @@ The global-route scripts of that trial differ from 503a323 only in their
 comments. Their stamps in the trial's folder were rewritten by hand so that
 make did not redo global route for a comment. The pass below was built from
 503a323 from synthesis on.
+
+3  Halves bound in global placement
+===================================
+
+The Architecture places each half's issue pipeline, state table, bitmaps
+and in-flight table on its own side of the centre line, but placement only
+reports by region. Binding the ``g_pipe[p]`` cells to their half for global
+placement alone, and removing the regions right after it, as the channel
+blockages are removed, was tried on copies of this pass's scan database
+(6 threads, not landed).
+
+Global placement keeps every cell outside a group out of every region, of
+either type, so the shared logic (ingress, egress, channels, bank
+controllers, APB) would have had only the port band and the north strip::
+
+   [INFO GPL-0017] Fixed instances area: 26742.651 um^2
+   [ERROR GPL-0301] Utilization 148.215 % exceeds 100%.
+
+With every cell given a side (by name, then by its nets' neighbours) and the
+core split at the centre line, each region counted all 20 macro keep-outs
+and the channel blockages against its own area, and stopped again::
+
+   Region name: half_0.
+   Fixed instances area: 11839.995 um^2
+   [ERROR GPL-0301] Utilization 138.148 % exceeds 100%.
+
+A region that fits south of the context block diverged (``GPL-0305``).
+Synthesis is flat, so only about 1,850 um2 of each half carries the
+``g_pipe`` prefix, against about 3,550 um2 traced through its nets. The
+resizer's buffers kept during timing-driven global placement are also
+added only to the top-level placer. Destroying regions and groups after
+global placement leaves detailed placement exactly as without them (same
+displacement, 28,336.8 um in all), so the method would have been safe for
+later stages, but it cannot place this floorplan as it stands.
+
+4  The pass
+===========
+
+The pass is a clean clone of main built into an empty folder, from
+synthesis to global-route repair at 503a323 with 8 threads (``make
+build/flow/5_3_route.odb NUM_THREADS=8``, stopped once the repair was
+saved), then detailed routing with 12 threads and a cap of 15 iterations
+(``NUM_THREADS=12 DRT_END_ITER=14``). Every stage up to the GRT repair
+gave the figures of the second trial above exactly, so those stages repeat
+on any thread count tried. Stage figures at SS setup and FF hold (each
+stage's log):
+
+==========================  =========  ===========  =========  ========
+Stage                       Setup WNS  Setup TNS    Hold WNS   Time
+==========================  =========  ===========  =========  ========
+Placement, repaired         +0.5 ps    0            +10.0 ps   16 min
+Tree, before repair         -438.5 ps  -54.4 ns     -219.1 ps  5 min
+Tree, repaired              +23.7 ps   0            +0.5 ps    12 min
+Global route                -14.0 ps   -0.28 ns     -4.4 ps    21 min
+GRT repair, legalized       +9.1 ps    0            -1.1 ps    21 min
+==========================  =========  ===========  =========  ========
+
+Synthesis took 4 minutes and gave 74,586 cells. Global route had no
+overflow in any region, with 1,234,879 um of wire. After the GRT repair the
+block holds 82,142 cells (55.7% of the area free of macros and halos).
+
+The router's violations after each iteration:
+
+=========  ======  ======  ======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+Iteration  0       1       2       3      4      5      6      7      8      9      10     11     12     13
+=========  ======  ======  ======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+This pass  61,741  21,808  19,915  3,620  1,599  1,153  846    688    493    433    242    126    90     67
+=========  ======  ======  ======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+Iterations 0 to 2 took 15 to 22 minutes each, the later ones 4 to 10
+minutes, on fewer and fewer threads. Iteration 14, a guide-tile
+iteration, reached half of its workers within two minutes and then ran on
+one thread, in the maze search of a single worker
+(``FlexDR::guideTilesFlow``, ``FlexDRWorker::routeNet``, read from the
+running process with gdb), for most of an hour. The report after iteration 10 placed
+every one of its 242 markers within x 140 to 170 um and y 10 to 40 um, the
+box where the first trial's router stalled (196 of them within x 150 to
+160 um), mostly end-of-line keep-outs (90), shorts (66) and metal spacings
+(36). Cell utilization in that box was 0.61, against 0.55 over the whole
+free area, and up to 0.80 in 10 um squares of the port band that routed
+without violations, so the box is crowded by its wires more than by its
+cells.
+
+5  Spreading in the ECO round
+=============================
+
+The markers that the main route leaves mark the crowded box. The ECO round
+(80edf1b, ``flow/eco.tcl``) reads them from the main route's own report,
+and every cell within 3 um of a marker, except clock drivers, gets two
+sites of padding a side instead of one and stays free in legalization
+with the round's new and resized cells. Their nets are routed again by the
+round's router with the other changed nets. A probe of that block on this
+pass's GRT-repaired database, with the 242 markers after iteration 10 and
+every other cell locked, spread 1,939 cells, of which 1,032 moved (445 um
+in all, at most 3.2 um), with no legalization failure. Three sites a side
+moved 1,248 cells up to 10.5 um and was not taken. The round's router also
+takes an iteration cap, ``ECO_DRT_END_ITER``, as the main route takes
+``DRT_END_ITER``.
+
+6  What was not done
+====================
+
+* The ECO round with spreading has not run on a routed database, so
+  whether it clears the box is not known.
+* No routed database, sign-off run or own check of the RTL at f7dc67a
+  exists yet, so every sign-off figure in ``signoff/pending`` and the
+  README is still that of the sixth pass.
+* The halves were not bound by any other means (fences with macros in
+  the groups, or a partial blockage between the halves).
+* The slew misses that the GRT repair leaves after its whole new route
+  (144 pins at SS on this pass's ``5_2_grt_repair``, worst 497.5 ps at
+  ``place18668/A``) are not repaired before detailed routing. Holding
+  ``scan_en`` and ``test_mode`` by case analysis or not gave the same 144
+  pins on that database (``report_check_types -max_slew``), so case
+  analysis does not change which pins the slew check reports there;
+  whether it changes what the ECO round's ``repair_design`` repairs was not
+  tested.
+* No CI run of ``.ci/run`` was made at the commits of this record.

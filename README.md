@@ -180,6 +180,35 @@ not yet read the new RTL's netlist. CI runs of `.ci/run` from clean
 clones with an empty HOME passed all six parts at 054a5f6 (658 s) and at
 7616e4f (692 s).
 
+## Eighth pass: M4 reserve, fanout limit withdrawn, spreading in the ECO round
+
+Record: runs/route_eighth.rst.
+
+- Flow (98e06de): global route keeps 15% of M2 to M4 in reserve and 5% of
+  M5 to M7. With M4 at 5% the router had stalled south of bank 1; with 15%
+  its violations after iteration 11 fell from 481 to 278, but it stopped
+  making progress at 119 after iteration 15.
+- Flow (503a323): the fanout limit of 7f76087 is withdrawn. With the new
+  reserve the pass without it reads +9.1 ps, TNS 0 and hold -1.1 ps after
+  the GRT repair, against -10.0 ps with the limit, with 2.9% less wire and
+  158 um2 less cell area.
+- Trial not kept: binding each half's `g_pipe` cells to its side of the
+  centre line for global placement. The placer keeps every other cell out
+  of a region and counts the macro keep-outs against it, so it stopped
+  with GPL-0301 (138% to 148% utilization).
+- Flow (80edf1b): the ECO round gives the cells round the main route's
+  remaining violation markers one more site of padding and leaves them
+  free in legalization, and its router takes an iteration cap
+  (`ECO_DRT_END_ITER`) as the main route does.
+
+The pass of 503a323 (clean clone, empty folder, 8 threads to the GRT
+repair, then the main route at 12 threads capped at 15 iterations) repeats
+the trial's figures exactly up to the GRT repair: setup +23.7 ps after the
+tree's repair, -14.0 ps on global route with no overflow, +9.1 ps after the
+GRT repair. The main route left 61,741 violations after iteration 0 and
+433, 242, 126, 90 and 67 after iterations 9 to 13, all within x 140 to
+170 um and y 10 to 40 um south of bank 1.
+
 ## Targets
 
 The table gives each target of the requirements against the latest measured
@@ -246,10 +275,11 @@ cells rerouted their nets into worse wires, so the round now swaps Vt only
 and routes only the nets whose pins change. Hold closed with it.
 
 Open, in the order they would be taken: a routed database of the RTL at
-f7dc67a, whose main route with the flow of 054a5f6 converged too slowly
-(417 violations after 13 iterations; the shares of M4's smaller
-global-route reserve and of the fanout limit's extra pins are not
-measured), then its ECO round and sign-off; setup and slew after the ECO round (the
+f7dc67a. The main route of the eighth pass (503a323) came down to 67
+violations after 14 iterations, all in one box south of bank 1, where its
+guide-tile iterations ran on a single thread for most of an hour each;
+the ECO round of 80edf1b spreads the cells there and has not yet run. Then
+that pass's ECO round and sign-off; setup and slew after the ECO round (the
 sixth pass's round left -40.4 ps and 202 slew misses; a second round's Vt
 swaps gained 16 ps before routing); and the macro clock leads, where taps
 routed in a second ECO round brought 17 of 20 leads into the window but
