@@ -160,14 +160,32 @@ minutes, on fewer and fewer threads. Iteration 14, a guide-tile
 iteration, reached half of its workers within two minutes and then ran on
 one thread, in the maze search of a single worker
 (``FlexDR::guideTilesFlow``, ``FlexDRWorker::routeNet``, read from the
-running process with gdb), for most of an hour. The report after iteration 10 placed
-every one of its 242 markers within x 140 to 170 um and y 10 to 40 um, the
-box where the first trial's router stalled (196 of them within x 150 to
-160 um), mostly end-of-line keep-outs (90), shorts (66) and metal spacings
-(36). Cell utilization in that box was 0.61, against 0.55 over the whole
-free area, and up to 0.80 in 10 um squares of the port band that routed
-without violations, so the box is crowded by its wires more than by its
-cells.
+running process with gdb), for 70 minutes. It ended at the cap with 55
+violations, no unrouted net and no antenna violation, after 13,708 s of
+detailed routing.
+
+The report after iteration 10 placed every one of its 242 markers within x
+140 to 170 um and y 10 to 40 um, the box where the first trial's router
+stalled (196 of them within x 150 to 160 um), mostly end-of-line keep-outs
+(90), shorts (66) and metal spacings (36). Cell utilization in that box
+was 0.61, against 0.55 over the whole free area, and up to 0.80 in 10 um
+squares of the port band that routed without violations, so the box is
+crowded by its wires more than by its cells.
+
+The final stage read setup -125.4 ps (TNS -38.7 ns) at SS and hold
+-9.4 ps at FF on the extraction of the routed database. The ECO round
+(80edf1b, 12 threads) then gave, from its log:
+
+* setup repair, Vt swaps only, on the extraction: -125.4 to -16.0 ps
+  (TNS 38.7 to 0.16 ns; the sixth pass's round reached -33.7 ps);
+* repair_design over the estimate: 123 slew and 1 capacitance misses,
+  129 buffers on 123 nets; hold repair: 413 buffers on 415 endpoints
+  (hold -23.4 ps at FF before it);
+* spreading: 55 markers, 1,758 cells spread round them; legalization with
+  80,392 cells locked, at most 28.0 um of displacement (1,564 um in all);
+  3,075 nets' wires removed;
+* the stage took 1,690 s, about 15 minutes of it in the incremental global
+  route of those nets.
 
 5  Spreading in the ECO round
 =============================
@@ -203,4 +221,6 @@ takes an iteration cap, ``ECO_DRT_END_ITER``, as the main route takes
   analysis does not change which pins the slew check reports there;
   whether it changes what the ECO round's ``repair_design`` repairs was not
   tested.
-* No CI run of ``.ci/run`` was made at the commits of this record.
+* A CI run of ``.ci/run`` from a clean clone at 70fb312, with an empty
+  HOME, beside the main route and the ECO round: six parts passing in
+  1,330 s (function 589 s, flow 1,102 s, early 228 s).

@@ -86,5 +86,6 @@ No fanout limit, GRT      grt         -14.0   -276        -4.4    0         \-  
 No fanout limit, repair   grt_repair  +9.1    0           -1.1    0         \-      12,427  route_eighth.rst
 No fanout limit, routing  drt iter 9  \-      \-          \-      \-        433     12,427  route_eighth.rst
 Eighth pass, 503a323      grt_repair  +9.1    0           -1.1    0         \-      12,427  route_eighth.rst
-Eighth pass, main route   drt it. 13  \-      \-          \-      \-        67      12,427  route_eighth.rst
+Eighth pass, main route   drt it. 14  \-      \-          \-      \-        55      12,427  route_eighth.rst
+Eighth pass, routed       final       -125.4  -38,685     -9.4    0         55      12,427  route_eighth.rst
 ========================  ==========  ======  ==========  ======  ========  ======  ======  =======================

@@ -207,7 +207,14 @@ the trial's figures exactly up to the GRT repair: setup +23.7 ps after the
 tree's repair, -14.0 ps on global route with no overflow, +9.1 ps after the
 GRT repair. The main route left 61,741 violations after iteration 0 and
 433, 242, 126, 90 and 67 after iterations 9 to 13, all within x 140 to
-170 um and y 10 to 40 um south of bank 1.
+170 um and y 10 to 40 um south of bank 1, and 55 at its cap after
+iteration 14, which ran on one thread for 70 minutes (3 h 48 min of
+detailed routing in all). Routed setup read -125.4 ps on the extraction.
+The ECO round's Vt swaps took it to -16.0 ps (TNS 0.16 ns) before its
+slew and hold buffers, and the round spread 1,758 cells round the 55
+markers and removed the wires of 3,075 nets for its router. A CI run of
+`.ci/run` from a clean clone at 70fb312 with an empty HOME passed all six
+parts in 1,330 s beside these runs.
 
 ## Targets
 
@@ -276,10 +283,11 @@ and routes only the nets whose pins change. Hold closed with it.
 
 Open, in the order they would be taken: a routed database of the RTL at
 f7dc67a. The main route of the eighth pass (503a323) came down to 67
-violations after 14 iterations, all in one box south of bank 1, where its
-guide-tile iterations ran on a single thread for most of an hour each;
-the ECO round of 80edf1b spreads the cells there and has not yet run. Then
-that pass's ECO round and sign-off; setup and slew after the ECO round (the
+violations after 14 iterations and to 55 at its cap of 15, all in one box
+south of bank 1, where its last guide-tile iteration ran on a single
+thread for 70 minutes; the ECO round of 80edf1b spreads the cells there,
+and its router was running when this was written. Then that pass's
+sign-off; setup and slew after the ECO round (the
 sixth pass's round left -40.4 ps and 202 slew misses; a second round's Vt
 swaps gained 16 ps before routing); and the macro clock leads, where taps
 routed in a second ECO round brought 17 of 20 leads into the window but
