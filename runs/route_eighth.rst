@@ -187,6 +187,16 @@ The final stage read setup -125.4 ps (TNS -38.7 ns) at SS and hold
 * the stage took 1,690 s, about 15 minutes of it in the incremental global
   route of those nets.
 
+The round's router then ran in two copies of the folder, uncapped at 8
+threads and capped at 11 iterations at 6 threads. Both gave 55,355
+violations after iteration 0 and 13,049 after iteration 1 (25 and 16
+minutes at 8 threads); the uncapped copy gave 55,328 after iteration 2.
+Both were stopped at 12:15 in iteration 3, about 100 minutes in, so the
+round saved no database and the pass has no ``7_final`` and no sign-off
+run. The spreading made the round's first iteration route the whole box
+again, and its second and third iterations did not converge faster than
+the main route's, so the spreading as landed is not shown to help.
+
 5  Spreading in the ECO round
 =============================
 
@@ -206,8 +216,8 @@ takes an iteration cap, ``ECO_DRT_END_ITER``, as the main route takes
 6  What was not done
 ====================
 
-* The ECO round with spreading has not run on a routed database, so
-  whether it clears the box is not known.
+* The ECO round with spreading was stopped in its router's iteration 3,
+  so whether it clears the box is not known.
 * No routed database, sign-off run or own check of the RTL at f7dc67a
   exists yet, so every sign-off figure in ``signoff/pending`` and the
   README is still that of the sixth pass.

@@ -88,4 +88,5 @@ No fanout limit, routing  drt iter 9  \-      \-          \-      \-        433 
 Eighth pass, 503a323      grt_repair  +9.1    0           -1.1    0         \-      12,427  route_eighth.rst
 Eighth pass, main route   drt it. 14  \-      \-          \-      \-        55      12,427  route_eighth.rst
 Eighth pass, routed       final       -125.4  -38,685     -9.4    0         55      12,427  route_eighth.rst
+Eighth pass, ECO route    eco drt 2   \-      \-          \-      \-        55,328  \-      route_eighth.rst
 ========================  ==========  ======  ==========  ======  ========  ======  ======  =======================

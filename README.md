@@ -212,7 +212,8 @@ iteration 14, which ran on one thread for 70 minutes (3 h 48 min of
 detailed routing in all). Routed setup read -125.4 ps on the extraction.
 The ECO round's Vt swaps took it to -16.0 ps (TNS 0.16 ns) before its
 slew and hold buffers, and the round spread 1,758 cells round the 55
-markers and removed the wires of 3,075 nets for its router. A CI run of
+markers and removed the wires of 3,075 nets for its router, which was
+stopped in its fourth iteration at about 55,000 violations. A CI run of
 `.ci/run` from a clean clone at 70fb312 with an empty HOME passed all six
 parts in 1,330 s beside these runs.
 
@@ -286,8 +287,9 @@ f7dc67a. The main route of the eighth pass (503a323) came down to 67
 violations after 14 iterations and to 55 at its cap of 15, all in one box
 south of bank 1, where its last guide-tile iteration ran on a single
 thread for 70 minutes; the ECO round of 80edf1b spreads the cells there,
-and its router was running when this was written. Then that pass's
-sign-off; setup and slew after the ECO round (the
+but its router gave 55,355, 13,049 and 55,328 violations after its first
+three iterations and was stopped in the fourth, so the pass has no ECO
+database and no sign-off run. Then that pass's sign-off; setup and slew after the ECO round (the
 sixth pass's round left -40.4 ps and 202 slew misses; a second round's Vt
 swaps gained 16 ps before routing); and the macro clock leads, where taps
 routed in a second ECO round brought 17 of 20 leads into the window but
