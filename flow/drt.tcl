@@ -14,10 +14,16 @@ set start [clock seconds]
 # Detailed route
 # ------------------------------------------------------------------------------
 
-# DRT_END_ITER stops the router early, for a first pass whose routing is
-# judged but not finished
+# The main route stops after iteration 12 by default (DRT_END_ITER sets
+# another cap; the router's own default is 64). On the eighth pass
+# (runs/route_eighth.rst, section 4) iterations 0 to 12 took the violations
+# from 61,741 to 90 in about 150 minutes, iteration 13 to 67, and iteration
+# 14 ran on one thread for 70 minutes to end at 55. The ECO round's router
+# starts from these wires and their markers, and it cleared those 55 with
+# the round's own changes (section 6). Sign-off reads the ECO round's
+# database, whose router runs to its default of 64 iterations.
 detailed_route \
-  -droute_end_iter      [env_or DRT_END_ITER 64] \
+  -droute_end_iter      [env_or DRT_END_ITER 12] \
   -output_drc           $report_dir/drt_violations.rpt \
   -drc_report_iter_step 10 \
   -verbose              1

@@ -387,7 +387,7 @@ timing-driven buffering on one thread, which more threads do not shorten.
 | `make place` | scan swap, global placement with soft blockages over the context block's channels, stitching, repair and detailed placement |
 | `make ir_early` | early static IR estimate on the placed block |
 | `make cts` | clock tree with copied gates, scan reorder by clock arrival, electrical and hold repair at SS and FF |
-| `make route` | global route with resistance-aware layers (overflow reported by region), repair on global-route parasitics, the clock report on global-route parasitics, and detailed route to the router's default of 64 iterations (`DRT_END_ITER` stops it earlier) |
+| `make route` | global route with resistance-aware layers (overflow reported by region), repair on global-route parasitics, the clock report on global-route parasitics, and detailed route to iteration 12 (`DRT_END_ITER` sets another cap), whose leftover markers the ECO round's router clears |
 | `make final` | fill, final database, DEF, netlist, GDS, SPEF and routed timing |
 | `make views` | abstract LEF, one Liberty model a corner (SS, FF), netlist and SDC for chip integration, from the database that sign-off reads, the ECO round's `7_final` (`VIEW_SOURCE=6_final` for the final stage's) |
 | `make views_commit` | the views, their LEF check and the comparison with the block's own timing, copied over the committed `views/` and the tables of the integration notes |
