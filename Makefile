@@ -167,16 +167,23 @@ $(BUILD_DIR)/7_eco.odb: $(call stamps,flow/config.tcl flow/eco_route.tcl $(BUILD
 	test -f $@
 
 # The routed round is extracted (7_routed), its Vt swapped on that
-# extraction where setup still misses (flow/eco_swap.tcl), and the final
-# stage writes the signed-off database from the result
+# extraction where setup still misses (flow/eco_swap.tcl), hold judged on a
+# new extraction (7_guard_cells.txt), and the final stage writes the
+# signed-off database from the result
 $(BUILD_DIR)/7_routed.odb: $(call stamps,flow/config.tcl flow/final.tcl $(FUNC_SDC) $(BUILD_DIR)/7_eco.odb)
 	FINAL_SOURCE=7_eco.odb FINAL_NAME=7_routed $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOG_DIR)/7_routed.log
 
 $(BUILD_DIR)/7_swap.odb: $(call stamps,flow/config.tcl flow/eco_swap.tcl $(FUNC_SDC) $(BUILD_DIR)/7_routed.odb)
 	$(call openroad,flow/eco_swap.tcl,7_swap)
 
-$(BUILD_DIR)/7_final.odb: $(call stamps,flow/config.tcl flow/final.tcl $(FUNC_SDC) $(BUILD_DIR)/7_swap.odb)
-	FINAL_SOURCE=7_swap.odb FINAL_NAME=7_final $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOG_DIR)/7_final.log
+# Hold after the swaps, judged on a new extraction in a session of its own
+# (flow/eco_guard.tcl), from the swap stage's list of swapped cells; the
+# final stage puts back the cells that the guard names
+$(BUILD_DIR)/7_guard_cells.txt: $(call stamps,flow/config.tcl flow/eco_guard.tcl $(FUNC_SDC) $(BUILD_DIR)/7_swap.odb)
+	$(call openroad,flow/eco_guard.tcl,7_guard)
+
+$(BUILD_DIR)/7_final.odb: $(call stamps,flow/config.tcl flow/final.tcl $(FUNC_SDC) $(BUILD_DIR)/7_swap.odb $(BUILD_DIR)/7_guard_cells.txt)
+	FINAL_SOURCE=7_swap.odb FINAL_MASTERS=$(BUILD_DIR)/7_guard_cells.txt FINAL_NAME=7_final $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOG_DIR)/7_final.log
 
 # ------------------------------------------------------------------------------
 # Hand-off views

@@ -184,6 +184,75 @@ dict for {net_name loads} $loads_by_net {
 }
 puts "ECO long-wire buffers $wire_buffers on [dict size $loads_by_net] nets, skipped [llength $skipped]: [lrange $skipped 0 9]"
 report_slack long_wires
+
+# Long new nets. The nets that this round makes have no extraction, and the
+# steps above judge them on the placement estimate alone: on the pass at
+# 503a323 repair_design made wire28125, a BUFx16f at x 92 um driving loads
+# at x 168 and 207 um, which the estimate read under the limit and the
+# routed round's extraction read at 0.738 ns on _116437_/A2, the worst of
+# its 53 slew pins (runs/route_eighth.rst, section 8). The nets over the
+# limit in sign-off at d3b14fc were 52 to 143 um long (section 6). So every
+# cell that this round adds, whose output net has a load more than
+# ECO_NEW_NET_SPAN um (50 by default, Manhattan distance) from it, gets a
+# buffer halfway between it and those loads, which the buffer then drives;
+# the buffer's own net is judged again, for at most three passes.
+set new_net_span [expr {[env_or ECO_NEW_NET_SPAN 50] * $dbu}]
+set span_buffers 0
+set span_skipped {}
+set span_done [dict create]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set inserted 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] || [dict exists $span_done $name] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    dict set span_done $name 1
+    set out [$inst getFirstOutput]
+    if {$out eq "NULL" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "SIGNAL" ||
+        [llength [[$out getNet] getBTerms]]} {
+      continue
+    }
+    set driver [get_pins -quiet $name/[[$out getMTerm] getName]]
+    if {[llength $driver] != 1} {
+      lappend span_skipped $name
+      continue
+    }
+    lassign [$out getAvgXY] ok dx dy
+    set far {}
+    set fx 0.0
+    set fy 0.0
+    foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] ok x y
+      if {abs($x - $dx) + abs($y - $dy) > $new_net_span} {
+        lappend far $load
+        set fx [expr {$fx + $x}]
+        set fy [expr {$fy + $y}]
+      }
+    }
+    if {[llength $far] == 0} {
+      continue
+    }
+    set x [expr {($dx + $fx / [llength $far]) / 2.0}]
+    set y [expr {($dy + $fy / [llength $far]) / 2.0}]
+    if {abs($x - $dx) + abs($y - $dy) < $new_net_span / 4.0} {
+      lappend span_skipped $name
+      continue
+    }
+    insert_buffer -buffer_cell [lindex [get_lib_cells */$slew_buffer] 0] \
+      -net [get_nets -of_objects $driver] -load_pins $far \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+      -buffer_name eco_span_buf_$span_buffers -net_name eco_span_net_$span_buffers
+    incr span_buffers
+    incr inserted
+  }
+  puts "ECO new nets over [expr {$new_net_span / $dbu}] um, pass $pass: $inserted buffers"
+  if {$inserted == 0} {
+    break
+  }
+}
+puts "ECO span buffers $span_buffers, new cells skipped (far loads on both sides, or no timer pin) [llength $span_skipped]: [lrange $span_skipped 0 9]"
+report_slack new_net_span
 # Clock pins. Sign-off holds every register clock pin to 60 ps of slew at
 # the typical corner, which the flow does not read; at SS the same pins
 # read about a tenth more, so the flow holds them to 66 ps there. On the

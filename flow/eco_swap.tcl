@@ -15,17 +15,18 @@
 # cell's outline, pins and wires, so nothing is routed again and the
 # extraction stays true; the final stage extracts again all the same.
 #
-# A faster Vt can shorten a hold path. Hold at FF is read after the swaps,
-# and every swapped cell on a hold path that now misses (and did not before,
-# or misses by more) goes back to its old master, in rounds, until hold is
-# no worse than before the swaps.
-#
-# Known gap: on the pass at 503a323 this session read hold +4.5 ps at FF
-# after the swaps, on the routed round's extraction read again, while the
-# final stage's new extraction of the same wires read -14.1 ps (setup
-# +4.8 against +15.8 ps), on the port path from res_out_ready through the
-# swapped buffer wire28244. Why the two extractions time apart is not yet
-# known, so the guard does not yet protect hold.
+# A faster Vt can shorten a hold path. Before the repair, every cell other
+# than a register on a hold path at FF within ECO_SWAP_HOLD_KEEP ps of
+# missing (20 by default) is kept from the repair (dont_touch), judged on
+# the routed round's extraction. Hold after the swaps is then judged in a
+# stage of its own (flow/eco_guard.tcl) on a new extraction, from the list
+# of swapped cells that this stage writes: on the pass at 503a323 this
+# session read hold +4.5 ps at FF after the swaps, on the routed round's
+# extraction read again, while the final stage's new extraction of the
+# same wires read -14.1 ps (setup +4.8 against +15.8 ps), on the port path
+# from res_out_ready through the swapped buffer wire28244
+# (runs/route_eighth.rst, section 8). The session's timing after the
+# repair is therefore reported here but not used to judge hold.
 
 source flow/config.tcl
 
@@ -49,12 +50,37 @@ proc report_slack {step} {
 set block [ord::get_db_block]
 set start [clock seconds]
 report_slack routed
-set hold_before [sta::worst_slack -min -scene ff]
 
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+
+# Cells on hold paths at FF that are near a miss are kept from the repair.
+# Registers stay free: their clock-to-output is the first thing a setup
+# repair swaps, and the guard stage still judges them.
+set hold_keep [env_or ECO_SWAP_HOLD_KEEP 20]
+set kept [dict create]
+foreach path_end [find_timing_paths -path_delay min -scenes ff -group_path_count 200000 \
+                    -endpoint_path_count 1 -slack_max $hold_keep] {
+  foreach pin [[$path_end path] pins] {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || [dict exists $kept [$inst getName]]} {
+      continue
+    }
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    dict set kept [$inst getName] 1
+  }
+}
+foreach name [dict keys $kept] {
+  set_dont_touch [get_cells $name]
+}
+puts "SWAP cells kept from the repair on hold paths within $hold_keep ps at FF: [dict size $kept]"
 
 # Every swap marks the cell's nets for the global router, which must be
 # watching (without it the swap stops the session in the router's callback).
@@ -67,6 +93,9 @@ set sta_crpr_enabled 0
 repair_timing -setup -verbose -repair_tns 100 -max_iterations 500 \
   -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering
 set sta_crpr_enabled 1
+foreach name [dict keys $kept] {
+  unset_dont_touch [get_cells $name]
+}
 
 # The repair can still size a cell up (on the pass at 503a323 it took one
 # buffer from BUFx4f to BUFx6f with the sequence limited to Vt swaps), and a
@@ -90,17 +119,9 @@ foreach inst [$block getInsts] {
 }
 puts "SWAP cells resized and put back $resized"
 
-# The repair estimates the nets of the cells that it swaps again, so the
-# session's timing after it is no longer the extraction's: on the pass at
-# 503a323 the session read hold +4.5 ps at FF after the swaps, and the
-# final stage's new extraction -14.1 ps, on the port path from
-# res_out_ready through a swapped buffer. The wires are unchanged, so the
-# extraction is read again before hold is judged.
-foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/7_routed.spef
-}
-report_slack extracted
-
+# A kept cell that the repair swapped all the same goes back to its old
+# master, and is counted, so that the log shows whether dont_touch held
+set kept_back 0
 set swapped [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -108,53 +129,30 @@ foreach inst [$block getInsts] {
     error "SWAP: cell $name appeared in a Vt-swap repair"
   }
   if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    if {[dict exists $kept $name]} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $masters $name]]
+      incr kept_back
+      continue
+    }
     dict set swapped $name [dict get $masters $name]
   }
 }
 if {[llength [$block getInsts]] != [dict size $masters]} {
   error "SWAP: the Vt-swap repair removed cells"
 }
+puts "SWAP kept cells that the repair swapped, put back $kept_back"
 puts "SWAP cells swapped [dict size $swapped]"
+
+# The session's own timing after the repair, which estimates the swapped
+# cells' nets again (see above); the guard stage judges hold
 report_slack swapped
 
-# ------------------------------------------------------------------------------
-# Hold guard
-# ------------------------------------------------------------------------------
-
-set floor [expr {min(0.0, $hold_before)}]
-set reverted 0
-for {set round 1} {$round <= 10 && [sta::worst_slack -min -scene ff] < $floor} {incr round} {
-  set back 0
-  foreach path_end [find_timing_paths -path_delay min -scenes ff -group_path_count 1000 \
-                      -endpoint_path_count 1 -slack_max $floor] {
-    foreach pin [[$path_end path] pins] {
-      if {[$pin is_top_level_port]} {
-        continue
-      }
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      if {$inst eq "NULL"} {
-        continue
-      }
-      set name [$inst getName]
-      if {[dict exists $swapped $name]} {
-        set master [[ord::get_db] findMaster [dict get $swapped $name]]
-        $inst swapMaster $master
-        dict unset swapped $name
-        incr back
-      }
-    }
-  }
-  puts "SWAP hold round $round: [format %.1f [sta::worst_slack -min -scene ff]] ps before, $back cells back to their old master"
-  incr reverted $back
-  if {$back == 0} {
-    break
-  }
+# The list of swapped cells for the guard stage: cell, old master, new master
+set handle [open $build_dir/7_swap_cells.txt w]
+dict for {name old} $swapped {
+  puts $handle "$name $old [[[$block findInst $name] getMaster] getName]"
 }
-if {[sta::worst_slack -min -scene ff] < $floor} {
-  puts "SWAP hold at FF is worse than before the swaps and no swapped cell is left on its paths"
-}
-puts "SWAP cells kept swapped [dict size $swapped], put back $reverted"
-report_slack guarded
+close $handle
 
 global_route -end_incremental
 check_placement -verbose

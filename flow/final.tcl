@@ -15,6 +15,34 @@ set start [clock seconds]
 # Database, DEF and netlist
 # ------------------------------------------------------------------------------
 
+# FINAL_MASTERS names a file of cells and the masters that they take
+# before the database is saved (one "cell master" a line): the ECO round's
+# hold guard lists there the Vt swaps that it takes back. A master change
+# keeps outline, pins and wires.
+set masters_file [env_or FINAL_MASTERS ""]
+if {$masters_file ne ""} {
+  set handle [open $masters_file r]
+  set changed 0
+  foreach line [split [read $handle] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    if {[llength $line] != 2} {
+      error "FINAL: unparsed line in $masters_file: $line"
+    }
+    lassign $line name master_name
+    set inst [[ord::get_db_block] findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      error "FINAL: $masters_file names $name $master_name, not in the database"
+    }
+    $inst swapMaster $master
+    incr changed
+  }
+  close $handle
+  puts "FINAL cells given the masters of $masters_file: $changed"
+}
+
 # Written ahead of extraction, which drops the router's patches
 save_stage $final.odb
 write_def $build_dir/$final.def
