@@ -253,9 +253,12 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 puts "ECO span buffers $span_buffers, new cells skipped (far loads on both sides, or no timer pin) [llength $span_skipped]: [lrange $span_skipped 0 9]"
 report_slack new_net_span
+
 # Clock pins. Sign-off holds every register clock pin to 60 ps of slew at
-# the typical corner, which the flow does not read; at SS the same pins
-# read about a tenth more, so the flow holds them to 66 ps there. On the
+# the typical corner, which the flow does not read. At SS the same pins
+# read about a tenth more (68.7 against 62.1 ps on the pin below), so the
+# flow holds them to 64 ps there, about 58 ps at TT, to leave room for the
+# difference between the flow's extraction and sign-off's. On the
 # pass at 503a323 sign-off found one register, u_egress.read_bank[0][4],
 # over the limit (62.1 ps at TT, 68.7 ps at SS), hung straight on a trunk
 # net (clknet_4_8__leaf_net25272_regs, ten leaf buffers) 45 um from its
@@ -272,7 +275,7 @@ report_slack new_net_span
 # the pin above after it left -17.5 ps of hold at FF), and then set back to
 # the 320 ps that every library of the kit gives as its limit, so that the
 # hold repair works under the libraries' limits alone.
-set_max_transition [env_or ECO_CLOCK_SLEW 66] [current_design]
+set_max_transition [env_or ECO_CLOCK_SLEW 64] [current_design]
 set clock_moves 0
 set clock_left {}
 foreach name [slew_violators] {

@@ -391,7 +391,7 @@ timing-driven buffering on one thread, which more threads do not shorten.
 | `make final` | fill, final database, DEF, netlist, GDS, SPEF and routed timing |
 | `make views` | abstract LEF, one Liberty model a corner (SS, FF), netlist and SDC for chip integration, from the database that sign-off reads, the ECO round's `7_final` (`VIEW_SOURCE=6_final` for the final stage's) |
 | `make views_commit` | the views, their LEF check and the comparison with the block's own timing, copied over the committed `views/` and the tables of the integration notes |
-| `make eco` | one ECO round on the final database (setup by Vt swaps on the extracted parasitics, then electrical repair on the extraction over a placement estimate, a buffer on each net that still shows a slew miss and on each net of the round's own cells with a load over 50 um away, register clock pins over 66 ps moved to their tree's nearest leaf net, and hold repair, saved as `7_eco_edit`), the routing of the changed nets in sessions of their own (a session stopped by DRT-1231 hands the next one the database with the named pin's net unrouted), the routed round's extraction (`7_routed`), Vt swaps on it where setup still misses, with cells on hold paths near a miss kept from them (`7_swap`), a hold guard on a new extraction that lists the swaps to take back (`7_guard_cells.txt`), and its final stage `7_final`, which `make signoff` signs off |
+| `make eco` | one ECO round on the final database (setup by Vt swaps on the extracted parasitics, then electrical repair on the extraction over a placement estimate, a buffer on each net that still shows a slew miss and on each net of the round's own cells with a load over 50 um away, register clock pins over 64 ps at SS moved to their tree's nearest leaf net, and hold repair, saved as `7_eco_edit`), the routing of the changed nets in sessions of their own (a session stopped by DRT-1231 hands the next one the database with the named pin's net unrouted), the routed round's extraction (`7_routed`), Vt swaps on it where setup still misses, with cells on hold paths near a miss kept from them (`7_swap`), a hold guard on a new extraction that lists the swaps to take back (`7_guard_cells.txt`), and its final stage `7_final`, which `make signoff` signs off |
 | `make signoff` | everything from a clean checkout to the final GDS and the views, the whole sign-off run, then the own checks |
 | `make macro_clock_taps` | probe: the macro clock taps that would bring every macro lead into 40 to 60 ps on the final database's extracted parasitics (a report, not a stage) |
 | `make rc_correlation` | probe: one wire capacitance and resistance per um for each layer, fitted to the final database's DEF and extraction, beside the platform's `setRC.tcl` values that the stages before extraction use (a report, not a stage) |
