@@ -40,6 +40,7 @@ module lks_tb;
   localparam int P_HOLD      = 28;   // 28..31, engine 0..3 writes row 1, then a key read of row 1
   localparam int P_MERGE     = 34;   // two writes of row 2, then a key read of row 2
   localparam int P_SKIP      = 35;   // engine 1 writes row 1, then a key read of row 3
+  localparam int P_EARLY     = 36;   // write row 2, key read of row 0, then a key read of row 2
   localparam int P_SPARE     = 40;   // 40..47, loaded while traffic runs
   localparam int P_WALK_HIGH = 32;   // 32..33, four lookups, upper profile memories
   localparam int P_COMMIT    = 48;   // 48..63, one lookup, written through a core reset
@@ -278,6 +279,18 @@ module lks_tb;
   int unsigned queue_entries [BANKS];
   longint      shared_reply_edge = -1;
 
+  // Reply taken before the request that it answers reaches the port. The
+  // model sees it just after that request.
+  int          early_ctx = -1;
+  longint      early_edge = -1;
+  longint      early_request_edge = -1;
+  bit          early_waiting = 1'b0;
+  logic [DATA_W-1:0] early_data;
+  logic [MASK_W-1:0] early_mask;
+  bit          early_hit;
+  tag_t        early_tag;
+  int unsigned early_channel;
+
   initial begin
     for (int b = 0; b < BANKS; b++) begin
       first_request_max[b] = -1;
@@ -413,6 +426,17 @@ module lks_tb;
         end
       end
     end
+    for (int n = 0; n < CHANNELS; n++) begin
+      if (valid[n] && at_edge == early_edge && tag[n].ctx == early_ctx) begin
+        early_waiting = 1'b1;
+        early_data    = data[n];
+        early_mask    = mask[n];
+        early_hit     = hit[n];
+        early_tag     = tag[n];
+        early_channel = n;
+        valid[n]      = 1'b0;
+      end
+    end
     if (any) begin
       check(model.reply_cycle(valid, data, mask, hit, tag, at_edge, dropped));
       replies_seen++;
@@ -435,6 +459,9 @@ module lks_tb;
         int unsigned bank;
         check(model.request(n, req_data[n], tag_t'(req_tag[n]), at_edge));
         requests_seen++;
+        if (early_waiting && req_tag[n][CTX_W-1:0] == early_ctx) begin
+          apply_early_reply(at_edge);
+        end
         request_ctx[n].push_back(req_tag[n][CTX_W-1:0]);
         bank = model.last_bank;
         if (model.last_first) begin
@@ -477,6 +504,31 @@ module lks_tb;
     stall_data        = res_out_data;
     stall_last        = res_out_last;
     stall_error       = res_out_error;
+  endfunction
+
+  function automatic void apply_early_reply(longint at_edge);
+    bit                valid [CHANNELS];
+    logic [DATA_W-1:0] data [CHANNELS];
+    logic [MASK_W-1:0] mask [CHANNELS];
+    bit                hit [CHANNELS];
+    tag_t              tag [CHANNELS];
+    bit                dropped [CHANNELS];
+
+    for (int n = 0; n < CHANNELS; n++) begin
+      valid[n] = (n == early_channel);
+      data[n]  = early_data;
+      mask[n]  = early_mask;
+      hit[n]   = early_hit;
+      tag[n]   = early_tag;
+    end
+    check(model.reply_cycle(valid, data, mask, hit, tag, early_edge, dropped));
+    if (dropped[early_channel]) begin
+      fail($sformatf("bench: early reply for context %0d judged a drop after its request", early_ctx));
+    end
+    queue_entries[early_ctx % BANKS]++;
+    early_request_edge = at_edge;
+    early_waiting      = 1'b0;
+    early_ctx          = -1;
   endfunction
 
   // ----------------------------------------------------------------------------
@@ -774,6 +826,9 @@ module lks_tb;
     load_entry(P_MERGE, 2, make_entry(1, 2, '1, 3, DONE, DONE));
     load_entry(P_SKIP, 0, make_entry(1, 0, '1, 1, step_code(1), step_code(1)));
     load_entry(P_SKIP, 1, make_entry(2, 3, '1, 3, DONE, DONE));
+    load_entry(P_EARLY, 0, make_entry(3, 0, '1, 2, step_code(1), step_code(1)));
+    load_entry(P_EARLY, 1, make_entry(2, 0, '1, 3, step_code(2), step_code(2)));
+    load_entry(P_EARLY, 2, make_entry(0, 2, '1, 1, DONE, DONE));
   endtask
 
   task automatic load_latency_profiles();
@@ -1366,6 +1421,94 @@ module lks_tb;
              result_edges[first] - at);
   endtask
 
+  // Two queued writes of one row of C, the egress head, with a third entry
+  // between them in age at the K1 edge of the key read of that row. The
+  // fabric's reply interval cannot bring this about, so the second write
+  // comes from a reply with the tag of C's outstanding step 1 request, taken
+  // at that request's I2 edge, which the block takes as the genuine reply.
+  // Edges count from C's first reply at edge 0, which the older context in
+  // C's bank and the other one in the half's other bank share on lower
+  // channels. Ingress writes the bank at edges 3 to 6, the older context's
+  // key read holds its write at edge 7, and C's key read holds C's first
+  // write at edge 9. The reply of the context between, at edge 1, takes the
+  // queue slot between C's two writes.
+  task automatic early_reply_case(int bank, int slot);
+    int unsigned head;
+    int unsigned older;
+    int unsigned other;
+    int unsigned between;
+    longint      at;
+    longint      request;
+    longint      key_read;
+    longint      older_read;
+    longint      other_read;
+    int unsigned drops;
+    reply_t      first;
+    int          channel;
+    tag_t        tag;
+
+    set_queue(bank, (slot + INFLIGHT_DEPTH - 1) % INFLIGHT_DEPTH);
+    align_bank(bank);
+    head    = next_id(0);
+    other   = next_id(2);
+    older   = next_id(4);
+    between = next_id(8);
+    u_fabric.hold_replies = 1'b1;
+    for (int i = 0; i < 12; i++) begin
+      case (i)
+        0:       send_context(P_EARLY);
+        2:       send_context(P_HOLD + 1);
+        4:       send_context(P_HOLD + 0);
+        8:       send_context(P_ONE + 1);
+        default: send_context(P_BAD0);
+      endcase
+    end
+    wait_request(head, 1);
+    wait_request(older, 1);
+    wait_request(other, 1);
+    wait_request(between, 1);
+    wait_for(WAIT_SENDER_IDLE, 0, 0, 4000);
+
+    // Replies at edges 0 and 1, ingress from edge 1, the early reply at
+    // edge 4 with a partial mask over C's full one
+    void'(u_fabric.peek_reply(head, first, channel));
+    at = edge_count + 8;
+    void'(u_fabric.release_reply(older, at));
+    void'(u_fabric.release_reply(other, at));
+    void'(u_fabric.release_reply(head, at, 1'b1, random_row(), '1, 1'b0));
+    void'(u_fabric.release_reply(between, at + 1));
+    send_context(P_BAD0, ROWS, at);
+    tag           = first.tag;
+    tag.row       = 2'd2;
+    tag.next_hit  = step_code(2);
+    tag.next_miss = step_code(2);
+    tag.seq       = ~first.tag.seq;
+    early_ctx          = head;
+    early_edge         = at + 4;
+    early_request_edge = -1;
+    u_fabric.inject(channel, tag, random_row(), partial_mask(), 1'b0, at + 4);
+
+    // The genuine reply of step 1 is dropped once step 2 is outstanding
+    wait_request(head, 3);
+    request    = early_request_edge - at;
+    key_read   = model.find(head).request_edge - 5 - at;
+    older_read = model.find(older).request_edge - 5 - at;
+    other_read = model.find(other).request_edge - 5 - at;
+    $display("early reply case, bank %0d, slot %0d: context %0d, step 1 request taken at edge +%0d, K1 of the key read at +%0d, K1 of the older and the other context at +%0d and +%0d",
+             bank, slot, head, request, key_read, older_read, other_read);
+    if (request != 10 || key_read != 9 || older_read != 7 || other_read != 6) begin
+      fail("bench: early reply case edges are not +10, +9, +7 and +6, so the reply need not be taken at the I2 edge or its write queued at the key read");
+    end
+    drops = model.drops;
+    u_fabric.hold_replies = 1'b0;
+    u_fabric.release_all(edge_count + 2);
+    drain();
+    if (model.drops != drops + 1) begin
+      fail($sformatf("genuine step 1 reply of context %0d judged %0d drops after the early reply", head,
+                     model.drops - drops));
+    end
+  endtask
+
   // Every slot of every bank queue, and every offset between the two queues
   // of a half, since each merge case moves its own bank's queue on by one
   // slot and the other queue of the half by two
@@ -1394,6 +1537,13 @@ module lks_tb;
     // other queue of the half moved on to slot 1 at the key read
     for (int bank = 0; bank < BANKS; bank++) begin
       merge_late_case(bank, 1, 3);
+    end
+
+    // Two writes two places apart, from a reply taken at the I2 edge
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int slot = 0; slot < INFLIGHT_DEPTH; slot++) begin
+        early_reply_case(bank, slot);
+      end
     end
     check_counters();
   endtask
