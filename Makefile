@@ -110,7 +110,7 @@ route: $(BUILD_DIR)/5_3_route.odb
 
 final: $(BUILD_DIR)/6_final.odb
 
-eco: $(BUILD_DIR)/7_final.odb
+eco: $(BUILD_DIR)/8_final.odb
 
 $(BUILD_DIR)/4_1_cts.odb: $(call stamps,$(FLOW_COMMON) flow/cts.tcl $(FUNC_SDC) $(BUILD_DIR)/3_3_place.odb)
 	$(call openroad,flow/cts.tcl,4_1_cts)
@@ -146,44 +146,51 @@ $(BUILD_DIR)/5_4_fill.odb: $(call stamps,flow/config.tcl flow/fill.tcl $(BUILD_D
 $(BUILD_DIR)/6_final.odb: $(call stamps,flow/config.tcl flow/final.tcl $(FUNC_SDC) $(BUILD_DIR)/5_4_fill.odb)
 	$(call openroad,flow/final.tcl,6_final)
 
-# One ECO round on the final database, and its views. The repairs save the
-# edited database with its new guides; the router runs in sessions of its
-# own: one that stops with DRT-1231 leaves 7_eco_retry.odb.next with the
-# named pin's net unrouted and exits with code 3, and the next session starts
-# from it (at most four).
-$(BUILD_DIR)/7_eco_edit.odb: $(call stamps,flow/config.tcl flow/eco.tcl $(FUNC_SDC) $(BUILD_DIR)/6_final.odb)
-	$(call openroad,flow/eco.tcl,7_eco_edit)
+# An ECO round on a routed database: $(call eco_round,ROUND,SOURCE). The
+# repairs save the edited database with its new guides; the router runs in
+# sessions of its own: one that stops with DRT-1231 leaves
+# ROUND_eco_retry.odb.next with the named pin's net unrouted and exits with
+# code 3, and the next session starts from it (at most four). The routed
+# round is extracted (ROUND_routed), its Vt swapped on that extraction where
+# setup still misses (flow/eco_swap.tcl), hold judged on a new extraction
+# in a session of its own (flow/eco_guard.tcl, which lists the swaps to take
+# back), and the final stage writes ROUND_final from the result.
+define eco_round
+$(BUILD_DIR)/$(1)_eco_edit.odb: $(call stamps,flow/config.tcl flow/eco.tcl $(FUNC_SDC) $(BUILD_DIR)/$(2).odb)
+	ECO_ROUND=$(1) ECO_SOURCE=$(2).odb ECO_SPEF=$(BUILD_DIR)/$(2).spef $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/$(1)_eco_edit.log
 
-$(BUILD_DIR)/7_eco.odb: $(call stamps,flow/config.tcl flow/eco_route.tcl $(BUILD_DIR)/7_eco_edit.odb)
+$(BUILD_DIR)/$(1)_eco.odb: $(call stamps,flow/config.tcl flow/eco_route.tcl $(BUILD_DIR)/$(1)_eco_edit.odb)
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
-	rm -f $(BUILD_DIR)/7_eco_retry.odb $(BUILD_DIR)/7_eco_retry.odb.next $@
+	rm -f $(BUILD_DIR)/$(1)_eco_retry.odb $(BUILD_DIR)/$(1)_eco_retry.odb.next $$@
 	for attempt in 1 2 3 4; do \
-	  status=0; $(OPENROAD) flow/eco_route.tcl > $(LOG_DIR)/7_eco_route_$$attempt.log 2>&1 || status=$$?; \
-	  tail -n 3 $(LOG_DIR)/7_eco_route_$$attempt.log; \
-	  if [ $$status -eq 0 ]; then break; fi; \
-	  if [ $$status -ne 3 ] || [ ! -f $(BUILD_DIR)/7_eco_retry.odb.next ]; then exit 1; fi; \
-	  mv $(BUILD_DIR)/7_eco_retry.odb.next $(BUILD_DIR)/7_eco_retry.odb; \
+	  status=0; ECO_ROUND=$(1) $(OPENROAD) flow/eco_route.tcl > $(LOG_DIR)/$(1)_eco_route_$$$$attempt.log 2>&1 || status=$$$$?; \
+	  tail -n 3 $(LOG_DIR)/$(1)_eco_route_$$$$attempt.log; \
+	  if [ $$$$status -eq 0 ]; then break; fi; \
+	  if [ $$$$status -ne 3 ] || [ ! -f $(BUILD_DIR)/$(1)_eco_retry.odb.next ]; then exit 1; fi; \
+	  mv $(BUILD_DIR)/$(1)_eco_retry.odb.next $(BUILD_DIR)/$(1)_eco_retry.odb; \
 	done; \
-	test -f $@
+	test -f $$@
 
-# The routed round is extracted (7_routed), its Vt swapped on that
-# extraction where setup still misses (flow/eco_swap.tcl), hold judged on a
-# new extraction (7_guard_cells.txt), and the final stage writes the
-# signed-off database from the result
-$(BUILD_DIR)/7_routed.odb: $(call stamps,flow/config.tcl flow/final.tcl $(FUNC_SDC) $(BUILD_DIR)/7_eco.odb)
-	FINAL_SOURCE=7_eco.odb FINAL_NAME=7_routed $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOG_DIR)/7_routed.log
+$(BUILD_DIR)/$(1)_routed.odb: $(call stamps,flow/config.tcl flow/final.tcl $(FUNC_SDC) $(BUILD_DIR)/$(1)_eco.odb)
+	FINAL_SOURCE=$(1)_eco.odb FINAL_NAME=$(1)_routed $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOG_DIR)/$(1)_routed.log
 
-$(BUILD_DIR)/7_swap.odb: $(call stamps,flow/config.tcl flow/eco_swap.tcl $(FUNC_SDC) $(BUILD_DIR)/7_routed.odb)
-	$(call openroad,flow/eco_swap.tcl,7_swap)
+$(BUILD_DIR)/$(1)_swap.odb: $(call stamps,flow/config.tcl flow/eco_swap.tcl $(FUNC_SDC) $(BUILD_DIR)/$(1)_routed.odb)
+	ECO_ROUND=$(1) $(OPENROAD) flow/eco_swap.tcl 2>&1 | tee $(LOG_DIR)/$(1)_swap.log
 
-# Hold after the swaps, judged on a new extraction in a session of its own
-# (flow/eco_guard.tcl), from the swap stage's list of swapped cells; the
-# final stage puts back the cells that the guard names
-$(BUILD_DIR)/7_guard_cells.txt: $(call stamps,flow/config.tcl flow/eco_guard.tcl $(FUNC_SDC) $(BUILD_DIR)/7_swap.odb)
-	$(call openroad,flow/eco_guard.tcl,7_guard)
+$(BUILD_DIR)/$(1)_guard_cells.txt: $(call stamps,flow/config.tcl flow/eco_guard.tcl $(FUNC_SDC) $(BUILD_DIR)/$(1)_swap.odb)
+	ECO_ROUND=$(1) $(OPENROAD) flow/eco_guard.tcl 2>&1 | tee $(LOG_DIR)/$(1)_guard.log
 
-$(BUILD_DIR)/7_final.odb: $(call stamps,flow/config.tcl flow/final.tcl $(FUNC_SDC) $(BUILD_DIR)/7_swap.odb $(BUILD_DIR)/7_guard_cells.txt)
-	FINAL_SOURCE=7_swap.odb FINAL_MASTERS=$(BUILD_DIR)/7_guard_cells.txt FINAL_NAME=7_final $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOG_DIR)/7_final.log
+$(BUILD_DIR)/$(1)_final.odb: $(call stamps,flow/config.tcl flow/final.tcl $(FUNC_SDC) $(BUILD_DIR)/$(1)_swap.odb $(BUILD_DIR)/$(1)_guard_cells.txt)
+	FINAL_SOURCE=$(1)_swap.odb FINAL_MASTERS=$(BUILD_DIR)/$(1)_guard_cells.txt FINAL_NAME=$(1)_final $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOG_DIR)/$(1)_final.log
+endef
+
+# Two rounds. On the pass at 3fb8bcc the first round's routing of a moved
+# clock pin's trunk net made a leaf buffer 29 ps later, and five input-port
+# hold paths missed by up to 21.1 ps at FF on its final extraction, with
+# 14 slew pins left (runs/route_ninth.rst); the second round repairs what
+# the first leaves, on its extraction.
+$(eval $(call eco_round,7,6_final))
+$(eval $(call eco_round,8,7_final))
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -193,7 +200,7 @@ $(BUILD_DIR)/7_final.odb: $(call stamps,flow/config.tcl flow/final.tcl $(FUNC_SD
 
 # The views follow the database that sign-off reads: the ECO round's by
 # default, the final stage's with VIEW_SOURCE=6_final
-VIEW_SOURCE  ?= 7_final
+VIEW_SOURCE  ?= 8_final
 VIEW_DIR     := $(BUILD_DIR)/views
 VIEW_COMMIT  := views
 VIEW_FILES   := ferrara_lks.lef ferrara_lks_ss.lib ferrara_lks_ff.lib
@@ -410,10 +417,10 @@ ci_early:
 # modes, and the project's own checks of what sign-off does not measure. Each
 # own check runs even when sign-off or an earlier check fails; the target fails at the end
 # if any did. Takes hours, so it runs outside CI.
-# The ECO round's database (7_final) is signed off, so make signoff runs every
+# The second ECO round's database (8_final) is signed off, so make signoff runs every
 # stage through the ECO round.
-SIGNOFF_DB   ?= $(BUILD_DIR)/7_final.odb
-SIGNOFF_SPEF ?= $(BUILD_DIR)/7_final.spef
+SIGNOFF_DB   ?= $(BUILD_DIR)/8_final.odb
+SIGNOFF_SPEF ?= $(BUILD_DIR)/8_final.spef
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv
 SIGNOFF_FLAGS ?=
 OWN_CHECKS   := xcheck_reset scan_shift check_scan check_floorplan check_sources slvt_share clock_tree check_lef

@@ -6,6 +6,9 @@
 source flow/config.tcl
 
 read_corners {ss ff}
+# ECO_ROUND numbers the round's stages (7 for the first round on 6_final, 8
+# for a second on the first round's 7_final)
+set eco_round [env_or ECO_ROUND 7]
 load_stage [env_or ECO_SOURCE 6_final.odb]
 set_cell_padding
 set ::clock_tree_built 1
@@ -462,4 +465,4 @@ global_route -end_incremental -congestion_report_file $report_dir/eco_congestion
 # session on the database saved here with the new guides.
 puts "ECO stage [expr {[clock seconds] - $start}] s"
 
-save_stage 7_eco_edit.odb
+save_stage ${eco_round}_eco_edit.odb

@@ -21,7 +21,8 @@
 source flow/config.tcl
 
 read_corners {ss ff}
-load_stage 7_swap.odb
+set eco_round [env_or ECO_ROUND 7]
+load_stage ${eco_round}_swap.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_flow_rc
@@ -31,18 +32,18 @@ set start [clock seconds]
 
 # Swapped cells, from the swap stage: cell, old master, new master
 set swapped [dict create]
-set handle [open $build_dir/7_swap_cells.txt r]
+set handle [open $build_dir/${eco_round}_swap_cells.txt r]
 foreach line [split [read $handle] "\n"] {
   if {$line eq ""} {
     continue
   }
   if {[llength $line] != 3} {
-    error "GUARD: unparsed line in 7_swap_cells.txt: $line"
+    error "GUARD: unparsed line in ${eco_round}_swap_cells.txt: $line"
   }
   lassign $line name old new
   set inst [$block findInst $name]
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne $new} {
-    error "GUARD: $name is not a $new in 7_swap.odb"
+    error "GUARD: $name is not a $new in ${eco_round}_swap.odb"
   }
   dict set swapped $name $old
 }
@@ -56,11 +57,11 @@ puts "GUARD swapped cells read [dict size $swapped]"
 # after each round all the same.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/7_guard.spef
+write_spef $build_dir/${eco_round}_guard.spef
 proc read_extraction {} {
-  global build_dir
+  global build_dir eco_round
   foreach corner {ss ff} {
-    read_spef -corner $corner $build_dir/7_guard.spef
+    read_spef -corner $corner $build_dir/${eco_round}_guard.spef
   }
 }
 
@@ -108,10 +109,10 @@ for {set round 1} {$round <= 5} {incr round} {
 }
 puts "GUARD cells kept swapped [dict size $swapped], put back $reverted"
 
-set handle [open $build_dir/7_guard_cells.txt.tmp w]
+set handle [open $build_dir/${eco_round}_guard_cells.txt.tmp w]
 foreach line $put_back {
   puts $handle $line
 }
 close $handle
-file rename -force $build_dir/7_guard_cells.txt.tmp $build_dir/7_guard_cells.txt
+file rename -force $build_dir/${eco_round}_guard_cells.txt.tmp $build_dir/${eco_round}_guard_cells.txt
 puts "GUARD stage [expr {[clock seconds] - $start}] s"

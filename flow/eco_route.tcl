@@ -15,8 +15,9 @@
 
 source flow/config.tcl
 
-set retry  $build_dir/7_eco_retry.odb
-set source [expr {[file exists $retry] ? "7_eco_retry.odb" : "7_eco_edit.odb"}]
+set eco_round [env_or ECO_ROUND 7]
+set retry  $build_dir/${eco_round}_eco_retry.odb
+set source [expr {[file exists $retry] ? "${eco_round}_eco_retry.odb" : "${eco_round}_eco_edit.odb"}]
 load_stage $source
 set_flow_layers
 set block [ord::get_db_block]
@@ -84,4 +85,4 @@ check_placement -verbose
 global_connect
 puts "ECO route stage [expr {[clock seconds] - $start}] s"
 
-save_stage 7_eco.odb
+save_stage ${eco_round}_eco.odb

@@ -31,14 +31,15 @@
 source flow/config.tcl
 
 read_corners {ss ff}
-load_stage 7_routed.odb
+set eco_round [env_or ECO_ROUND 7]
+load_stage ${eco_round}_routed.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_flow_rc
 set_flow_layers
 set_dont_use $dont_use_cells
 foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/7_routed.spef
+  read_spef -corner $corner $build_dir/${eco_round}_routed.spef
 }
 
 proc report_slack {step} {
@@ -148,7 +149,7 @@ puts "SWAP cells swapped [dict size $swapped]"
 report_slack swapped
 
 # The list of swapped cells for the guard stage: cell, old master, new master
-set handle [open $build_dir/7_swap_cells.txt w]
+set handle [open $build_dir/${eco_round}_swap_cells.txt w]
 dict for {name old} $swapped {
   puts $handle "$name $old [[[$block findInst $name] getMaster] getName]"
 }
@@ -157,4 +158,4 @@ close $handle
 global_route -end_incremental
 check_placement -verbose
 puts "SWAP stage [expr {[clock seconds] - $start}] s"
-save_stage 7_swap.odb
+save_stage ${eco_round}_swap.odb
