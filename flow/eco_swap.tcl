@@ -88,10 +88,19 @@ puts "SWAP cells kept from the repair on hold paths within $hold_keep ps at FF: 
 # The guides that it makes again are not used: no wire is routed again.
 global_route -start_incremental
 
+# The second round repairs to a margin of 20 ps. The SDC references each
+# port budget to the register nearest the mean clock arrival, over every
+# corner loaded: this session loads SS and FF and sign-off one corner at a
+# time, so they pick different registers. On the pass at 3fb8bcc the
+# flow's reference for the core ports lay 16.5 ps ahead of sign-off's at
+# SS, and input rpl3_data[34] read +1.8 ps here and -14.7 ps in sign-off
+# (runs/route_ninth.rst).
+set setup_margin [env_or ECO_SWAP_SETUP_MARGIN [expr {$eco_round == 7 ? 0 : 20}]]
+
 # As in the ECO round: clock reconvergence pessimism removal off, as after
 # the tree, and Vt swaps only
 set sta_crpr_enabled 0
-repair_timing -setup -verbose -repair_tns 100 -max_iterations 500 \
+repair_timing -setup -verbose -repair_tns 100 -max_iterations 500 -setup_margin $setup_margin \
   -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering
 set sta_crpr_enabled 1
 foreach name [dict keys $kept] {
