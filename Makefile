@@ -151,10 +151,11 @@ $(BUILD_DIR)/6_final.odb: $(call stamps,flow/config.tcl flow/final.tcl $(FUNC_SD
 # sessions of its own: one that stops with DRT-1231 leaves
 # ROUND_eco_retry.odb.next with the named pin's net unrouted and exits with
 # code 3, and the next session starts from it (at most four). The routed
-# round is extracted (ROUND_routed), its Vt swapped on that extraction where
-# setup still misses (flow/eco_swap.tcl), hold judged on a new extraction
-# in a session of its own (flow/eco_guard.tcl, which lists the swaps to take
-# back), and the final stage writes ROUND_final from the result.
+# round is extracted (ROUND_routed), its Vt swaps chosen on that extraction
+# where setup still misses (flow/eco_swap.tcl, a list), hold judged with
+# them on a new extraction in a session of its own (flow/eco_guard.tcl,
+# which lists the swaps that it keeps), and the final stage writes
+# ROUND_final from the routed database with those swaps.
 define eco_round
 $(BUILD_DIR)/$(1)_eco_edit.odb: $(call stamps,flow/config.tcl flow/eco.tcl $(FUNC_SDC) $(BUILD_DIR)/$(2).odb)
 	ECO_ROUND=$(1) ECO_SOURCE=$(2).odb ECO_SPEF=$(BUILD_DIR)/$(2).spef $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/$(1)_eco_edit.log
@@ -174,21 +175,21 @@ $(BUILD_DIR)/$(1)_eco.odb: $(call stamps,flow/config.tcl flow/eco_route.tcl $(BU
 $(BUILD_DIR)/$(1)_routed.odb: $(call stamps,flow/config.tcl flow/final.tcl $(FUNC_SDC) $(BUILD_DIR)/$(1)_eco.odb)
 	FINAL_SOURCE=$(1)_eco.odb FINAL_NAME=$(1)_routed $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOG_DIR)/$(1)_routed.log
 
-$(BUILD_DIR)/$(1)_swap.odb: $(call stamps,flow/config.tcl flow/eco_swap.tcl $(FUNC_SDC) $(BUILD_DIR)/$(1)_routed.odb)
+$(BUILD_DIR)/$(1)_swap_cells.txt: $(call stamps,flow/config.tcl flow/eco_swap.tcl $(FUNC_SDC) $(BUILD_DIR)/$(1)_routed.odb)
 	ECO_ROUND=$(1) $(OPENROAD) flow/eco_swap.tcl 2>&1 | tee $(LOG_DIR)/$(1)_swap.log
 
-$(BUILD_DIR)/$(1)_guard_cells.txt: $(call stamps,flow/config.tcl flow/eco_guard.tcl $(FUNC_SDC) $(BUILD_DIR)/$(1)_swap.odb)
+$(BUILD_DIR)/$(1)_guard_cells.txt: $(call stamps,flow/config.tcl flow/eco_guard.tcl $(FUNC_SDC) $(BUILD_DIR)/$(1)_routed.odb $(BUILD_DIR)/$(1)_swap_cells.txt)
 	ECO_ROUND=$(1) $(OPENROAD) flow/eco_guard.tcl 2>&1 | tee $(LOG_DIR)/$(1)_guard.log
 
-$(BUILD_DIR)/$(1)_final.odb: $(call stamps,flow/config.tcl flow/final.tcl $(FUNC_SDC) $(BUILD_DIR)/$(1)_swap.odb $(BUILD_DIR)/$(1)_guard_cells.txt)
-	FINAL_SOURCE=$(1)_swap.odb FINAL_MASTERS=$(BUILD_DIR)/$(1)_guard_cells.txt FINAL_NAME=$(1)_final $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOG_DIR)/$(1)_final.log
+$(BUILD_DIR)/$(1)_final.odb: $(call stamps,flow/config.tcl flow/final.tcl $(FUNC_SDC) $(BUILD_DIR)/$(1)_routed.odb $(BUILD_DIR)/$(1)_guard_cells.txt)
+	FINAL_SOURCE=$(1)_routed.odb FINAL_MASTERS=$(BUILD_DIR)/$(1)_guard_cells.txt FINAL_NAME=$(1)_final $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOG_DIR)/$(1)_final.log
 endef
 
 # Two rounds. On the pass at 3fb8bcc the first round's routing of a moved
-# clock pin's trunk net made a leaf buffer 29 ps later, and five input-port
-# hold paths missed by up to 21.1 ps at FF on its final extraction, with
-# 14 slew pins left (runs/route_ninth.rst); the second round repairs what
-# the first leaves, on its extraction.
+# clock pin's trunk net made a leaf buffer 29 ps later, and input-port and
+# reset hold paths missed by up to 21.3 ps at FF on its routed extraction
+# (runs/route_ninth.rst); the second round repairs what the first leaves,
+# on its extraction.
 $(eval $(call eco_round,7,6_final))
 $(eval $(call eco_round,8,7_final))
 

@@ -4,25 +4,23 @@
 # ------------------------------------------------------------------------------
 #
 # The swap stage (flow/eco_swap.tcl) keeps cells on hold paths near a miss
-# from its repair, but judges nothing after it: its session estimates the
-# swapped cells' nets again, and on the pass at 503a323 it read hold +4.5 ps
-# at FF where the final stage's new extraction of the same wires read
-# -14.1 ps (runs/route_eighth.rst, section 8). This stage reads the swapped
-# database in a session without a repair, extracts it as the final stage
-# does, and puts every swapped cell that lies on a hold path at FF with
-# negative slack back to its old master, in rounds, reading the extraction
-# again after each round. A swap changes no wire. The stage writes the
-# cells that it puts back, with their masters, to 7_guard_cells.txt, and
-# the final stage
-# applies them to 7_swap.odb before it saves: a database written after
-# extract_parasitics is not saved anywhere in the flow, since the
-# extraction re-encodes the routed wires (the final stage's note).
+# from its repair, but judges nothing after it, and saves only its list of
+# swaps. This stage reads the routed round's database, gives the listed
+# cells their new masters, checks that every net still has its wires,
+# extracts as the final stage does, and puts every swapped cell that lies
+# on a hold path at FF with negative slack back to its old master, in
+# rounds, reading the extraction again after each round. A swap changes no
+# wire. The stage writes the swaps that it keeps, one cell and master a
+# line, to ROUND_guard_cells.txt, and the final stage gives them to the
+# routed round's database before it saves: no database written after
+# extract_parasitics is kept, since the extraction re-encodes the routed
+# wires (the final stage's note).
 
 source flow/config.tcl
 
 read_corners {ss ff}
 set eco_round [env_or ECO_ROUND 7]
-load_stage ${eco_round}_swap.odb
+load_stage ${eco_round}_routed.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_flow_rc
@@ -30,7 +28,7 @@ set_flow_rc
 set block [ord::get_db_block]
 set start [clock seconds]
 
-# Swapped cells, from the swap stage: cell, old master, new master
+# Swaps from the swap stage: cell, old master, new master
 set swapped [dict create]
 set handle [open $build_dir/${eco_round}_swap_cells.txt r]
 foreach line [split [read $handle] "\n"] {
@@ -42,15 +40,31 @@ foreach line [split [read $handle] "\n"] {
   }
   lassign $line name old new
   set inst [$block findInst $name]
-  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $new} {
-    error "GUARD: $name is not a $new in ${eco_round}_swap.odb"
+  set master [[ord::get_db] findMaster $new]
+  if {$inst eq "NULL" || $master eq "NULL" || [[$inst getMaster] getName] ne $old} {
+    error "GUARD: $name is not a $old in ${eco_round}_routed.odb, or $new is no master"
   }
-  dict set swapped $name $old
+  $inst swapMaster $master
+  dict set swapped $name [list $old $new]
 }
 close $handle
-puts "GUARD swapped cells read [dict size $swapped]"
+puts "GUARD swaps applied [dict size $swapped]"
 
-# One extraction, of the swapped database as 7_swap.odb holds it: the
+# Every net with two pins or more keeps its wires
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "GUARD: [llength $unrouted] nets without wires: [lrange $unrouted 0 9]"
+}
+
+# One extraction, of the routed database with the swaps: the
 # extraction re-encodes the wires in memory, so a second one would measure
 # other wires than the final stage's. A swap keeps the nets, so the
 # parasitics read from the SPEF stay with them; the SPEF is read again
@@ -72,7 +86,6 @@ proc report_slack {step} {
 }
 
 set reverted 0
-set put_back {}
 for {set round 1} {$round <= 5} {incr round} {
   read_extraction
   report_slack "round $round"
@@ -92,9 +105,9 @@ for {set round 1} {$round <= 5} {incr round} {
       }
       set name [$inst getName]
       if {[dict exists $swapped $name]} {
-        $inst swapMaster [[ord::get_db] findMaster [dict get $swapped $name]]
-        puts "GUARD $name back to [dict get $swapped $name]"
-        lappend put_back "$name [dict get $swapped $name]"
+        set old [lindex [dict get $swapped $name] 0]
+        $inst swapMaster [[ord::get_db] findMaster $old]
+        puts "GUARD $name back to $old"
         dict unset swapped $name
         incr back
       }
@@ -110,8 +123,8 @@ for {set round 1} {$round <= 5} {incr round} {
 puts "GUARD cells kept swapped [dict size $swapped], put back $reverted"
 
 set handle [open $build_dir/${eco_round}_guard_cells.txt.tmp w]
-foreach line $put_back {
-  puts $handle $line
+dict for {name masters} $swapped {
+  puts $handle "$name [lindex $masters 1]"
 }
 close $handle
 file rename -force $build_dir/${eco_round}_guard_cells.txt.tmp $build_dir/${eco_round}_guard_cells.txt

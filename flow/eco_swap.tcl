@@ -27,6 +27,16 @@
 # from res_out_ready through the swapped buffer wire28244
 # (runs/route_eighth.rst, section 8). The session's timing after the
 # repair is therefore reported here but not used to judge hold.
+#
+# The stage saves no database, only its list of swaps, which the guard
+# stage applies to the routed round's database. The incremental global
+# route that the repair needs takes up the detailed wires of the swapped
+# cells' nets when it ends: on the pass at 3fb8bcc the database that this
+# stage saved had 552 nets without wires (none in 7_routed), the final
+# stage's extraction timed them without wire, and sign-off's LVS found 654
+# open nets in the second round's database (runs/route_ninth.rst). That
+# is also why the pass at 503a323 read hold -14.1 ps on its final
+# extraction where this session read +4.5 ps.
 
 source flow/config.tcl
 
@@ -158,13 +168,11 @@ puts "SWAP cells swapped [dict size $swapped]"
 report_slack swapped
 
 # The list of swapped cells for the guard stage: cell, old master, new master
-set handle [open $build_dir/${eco_round}_swap_cells.txt w]
+global_route -end_incremental
+set handle [open $build_dir/${eco_round}_swap_cells.txt.tmp w]
 dict for {name old} $swapped {
   puts $handle "$name $old [[[$block findInst $name] getMaster] getName]"
 }
 close $handle
-
-global_route -end_incremental
-check_placement -verbose
+file rename -force $build_dir/${eco_round}_swap_cells.txt.tmp $build_dir/${eco_round}_swap_cells.txt
 puts "SWAP stage [expr {[clock seconds] - $start}] s"
-save_stage ${eco_round}_swap.odb
