@@ -97,4 +97,13 @@ Box blockage, GRT         grt         -9.3    -56         -3.5    0         \-  
 Box blockage, GRT repair  grt_repair  -14.7   -260        +1.1    0         \-      \-      route_eighth.rst
 ECO 5bd0ac8, routed       eco drt 19  -102.3  -323        +4.5    \-        0       \-      route_eighth.rst
 ECO 58c8bd1, Vt swaps     final       +15.8   0           -14.1   \-        0       \-      route_eighth.rst
+Ninth pass, GRT repair    grt_repair  +9.1    0           -1.1    0         \-      \-      route_ninth.rst
+Ninth pass, main route    drt it. 12  \-      \-          \-      \-        90      \-      route_ninth.rst
+Ninth pass, routed        final       -125.4  -38,651     -9.4    0         90      \-      route_ninth.rst
+ECO 3fb8bcc, routed       eco drt 20  -53.7   -797        -21.3   \-        0       \-      route_ninth.rst
+ECO 3fb8bcc, lost wires   eco final   +1.8    0           -21.1   \-        0       \-      route_ninth.rst
+Round 2, lost wires       eco final   -22.2   -219        +3.3    \-        0       \-      route_ninth.rst
+ECO 060379c, Vt swaps     eco final   -36.9   -393        -21.3   \-        0       \-      route_ninth.rst
+Round 2, 060379c          eco final   -27.3   -285        +5.0    \-        0       \-      route_ninth.rst
+Sign-off at acc2c30       signoff     -27.3   -292        +5.0    \-        0       12,514  route_ninth.rst
 ========================  ==========  ======  ==========  ======  ========  ======  ======  =======================

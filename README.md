@@ -241,6 +241,45 @@ adjustment overflowed by 2,505 tracks; a 50% soft blockage in global
 placement brought the box's guides to its neighbours' level with no
 overflow but cost 24 ps at the GRT repair, and was not routed.
 
+## Ninth pass: lost wires in the swap stage, a second ECO round
+
+The machine was replaced again, and the pass is a clean clone built into
+an empty folder (runs/route_ninth.rst): synthesis to the GRT repair at
+f2e1013 with 8 threads, which repeated the eighth pass's figures exactly
+in 52 minutes; the main route, now capped after iteration 12 by default
+(4e36008), to 90 markers in 3,962 s at 12 threads; and two ECO rounds at
+12 threads. The first round (3fb8bcc) adds buffers on its own nets with a
+load over 50 um away, keeps cells on FF hold paths within 20 ps from the
+swaps, judges hold after the swaps in a stage of its own on a new
+extraction, and moves one register clock pin (the one that failed
+`clocks` at d3b14fc). Its router converged to 0 violations after 20
+iterations in its second session, and its routed database read setup
+-53.7 ps and hold -21.3 ps at FF, the hold misses caused by the moved
+pin's trunk net, which the round routed again off the clock layers.
+
+The swap stage as landed at b573faa saved its own database, and ending the
+incremental global route that the repair needs had taken up the wires of
+the swapped cells' nets: 552 nets without wires in `7_swap`, none in
+`7_routed`. The extraction timed those nets without wire, and sign-off's
+LVS on the second round's database found 654 open nets. This is also the
+cause of the eighth pass's unexplained hold gap. Since 060379c the swap
+stage writes only a list, the guard applies it to `N_routed` and stops on
+any net without wires (seen to fail on that `7_swap`, 552 nets), and the
+final stage writes `N_final` from `N_routed` with the kept swaps. The
+first round then read setup -36.9 ps and hold -21.3 ps; the second round
+(7908e7b, swaps to a 20 ps margin at 02abef4 for the port budgets'
+reference register, which differs between the flow's two-corner sessions
+and sign-off's one-corner runs by 16.5 ps at SS) read setup -27.3 ps, hold +5.0 ps at FF and no slew miss on its extraction, with every net routed.
+
+The sign-off run at acc2c30 on the second round's `8_final` ends SIGNOFF
+FAIL with 26 checks passing: slack is open at -27.3 ps of setup on 12
+endpoints (hold passes at every corner), and electrical fails only on its
+pending row, under which nothing fails any more (the row is now removed).
+Clocks, routing, DRC, LVS, IR, power and the function checks pass. Of the
+own checks only `clock_tree` fails, on skew (107.5 ps at SS against 80)
+and on 9 of the 20 macro clock leads. A CI run of `.ci/run` from a clean
+clone at b573faa with an empty HOME passed all six parts in 811 s.
+
 ## Targets
 
 The table gives each target of the requirements against the latest measured
@@ -253,8 +292,8 @@ its ECO round at 3b7c6f4 and its sign-off run at d3b14fc.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 800 MHz at SS | eighth pass: +9.1 ps after the GRT repair, -125.4 ps routed, -66.4 ps after its ECO round, -82.8 ps in sign-off at d3b14fc (33 endpoints, 0.278 ns in all); sixth pass: -40.4 ps in sign-off at eb6e6f6 | `flow/grt_repair.tcl`, `flow/eco.tcl`, `flow/eco_swap.tcl`; sign-off `slack` |
-| Hold | met at SS and FF | met: +3.7 ps at FF in sign-off (eighth pass at d3b14fc); +3.9 ps at FF, +9.5 ps at TT, +14.3 ps at SS in sign-off (sixth pass at eb6e6f6) | `flow/eco.tcl`; sign-off `slack` |
+| Clock | 800 MHz at SS | ninth pass: -27.3 ps in sign-off at acc2c30 (12 endpoints, 0.292 ns in all), through a long-wire buffer of the first ECO round; eighth pass: -82.8 ps in sign-off at d3b14fc; sixth pass: -40.4 ps in sign-off at eb6e6f6 | `flow/eco.tcl`, `flow/eco_swap.tcl`, `flow/eco_guard.tcl`; sign-off `slack` |
+| Hold | met at SS and FF | met at every corner in sign-off at acc2c30 (ninth pass; +5.0 ps at FF on the flow's extraction); +3.7 ps at FF in sign-off (eighth pass at d3b14fc) | `flow/eco.tcl`, `flow/eco_guard.tcl`; sign-off `slack` |
 | Cells | about 50,000 (ceiling 100,000) | 74,566 synthesized, 12,494 um2 of cells after the ECO round (eighth pass, sign-off at d3b14fc); 83,087 cells after the sixth pass's ECO round | `make synth`, sign-off `size` |
 | SLVT share | at most 28% | 9.9% of the cells after the ECO round (sixth pass; 10.1% in the ECO pass) | `scripts/slvt_share.tcl` |
 | Starting utilization | 50% of the area free of macros and halos | 51.0% at the start of placement, 56.1% routed (release pass) | `scripts/check_floorplan.tcl`, utilization report |
@@ -265,8 +304,8 @@ its ECO round at 3b7c6f4 and its sign-off run at d3b14fc.
 | Scan chains | at most 500 flops | 48 chains, 15,055 flops, at most 319 a chain, each scan port behind a buffer of its own; every chain shifts in simulation of the routed netlist (sixth pass) | `scripts/check_scan.tcl`, `scripts/scan_shift.sh` |
 | Static IR drop | at most 2% per rail (estimate) | 1.00% VDD (7.02 mV), 1.00% VSS (6.97 mV) at 137.0 mW on the workload, fed at the 30 um bump points (sixth pass, as in the ECO pass) | sign-off `ir` and `power` |
 | South pin order | the fabric's order | placed pins and abstract pins in the order of `flow/pin_order.txt` (release pass) | `scripts/check_floorplan.tcl`, `scripts/check_lef.tcl` |
-| Routing, DRC, LVS | clean | eighth pass: main route stopped at its cap with 55 violations, the ECO round's router at 0 after 17 iterations; sign-off `routing`, `drc` and `lvs` pass (d3b14fc) | `flow/drt.tcl`, `flow/eco_route.tcl`; sign-off |
-| Clock tree (Design Specification, section 6.1) | insertion at most 450 ps and skew at most 80 ps at SS, macro lead 40 to 60 ps at FF | routed: insertion 363.9 ps, skew 77.4 ps, 7 of 20 macro leads within 40 to 60 ps (sixth pass; 8 in the ECO pass) | `scripts/clock_tree.tcl` |
+| Routing, DRC, LVS | clean | ninth pass: main route capped after iteration 12 with 90 violations, the first ECO round's router at 0 after 20 iterations, the second's after 6; sign-off `routing`, `drc` and `lvs` pass (acc2c30) | `flow/drt.tcl`, `flow/eco_route.tcl`; sign-off |
+| Clock tree (Design Specification, section 6.1) | insertion at most 450 ps and skew at most 80 ps at SS, macro lead 40 to 60 ps at FF | routed: insertion 388.3 ps (passes), skew 107.5 ps at SS (fails), 11 of 20 macro leads within 40 to 60 ps (ninth pass, sign-off run at acc2c30); sixth pass: 363.9 ps, 77.4 ps, 7 of 20 | `scripts/clock_tree.tcl` |
 
 IR figures rest on fixed macro powers and typical-only SRAM views, so they are
 estimates. The block is flat, so there is no timing across levels to run.
@@ -288,8 +327,12 @@ runs/route_seventh.rst).
 Closed: the specification (doc/), the protocol models (`make model`), the
 RTL at full size, the self-checking testbench with its twelve runs, constraints for modes `func` and `shift`, a flow
 from RTL to a routed, filled and streamed GDS with `make signoff`, routing,
-DRC and LVS clean in sign-off, the clock tree's insertion and skew, port
-skew, hold at every corner, the scan port buffers (sixth pass), the hand-off views and their checks, and the integration notes. Fixed
+DRC and LVS clean in sign-off, the clock tree's insertion, port skew and
+the register clock pins' slew (`clocks`), slew and capacitance
+(`electrical`, ninth pass), hold at every corner, the scan port buffers
+(sixth pass), the hand-off views and their checks, and the integration
+notes. The clock tree's skew passed on the sixth pass and fails on the
+ninth (107.5 ps at SS). Fixed
 at their causes on the way (each with its record in runs/): logic of the
 halves in the macro channels (soft blockages in global placement, setup at
 global route -411.0 to -30.8 ps, runs/estimate_trial.rst), pin density
@@ -307,22 +350,19 @@ trial's overlaps came from locking resized cells, and a round that resized
 cells rerouted their nets into worse wires, so the round now swaps Vt only
 and routes only the nets whose pins change. Hold closed with it.
 
-Open, in the order they would be taken: the ECO round's Vt swaps on the
-routed extraction (58c8bd1) took the eighth pass's round from -102.3 ps to
-+15.8 ps of setup, but the final extraction reads hold -14.1 ps at FF on
-the `res_out_ready` port path, which the swap stage's own timing (+4.5 ps)
-did not show, so that database was not signed off (runs/route_eighth.rst,
-section 8); the swaps are to be judged on an extraction made in the stage.
-Then that round's sign-off with the clock-pin move (in `flow/eco.tcl`,
-tried on a probe only): at d3b14fc sign-off read -82.8 ps, 146 slew pins at
-SS and one clock pin at 62.1 ps at TT; the round at 5bd0ac8 left 53 slew
-pins on its own extraction. Then the box south of bank 1, where the main
-route needs 15 iterations and ends with 55 violations for the ECO round's
-router to clear; and the macro clock leads, where taps routed in a second
-ECO round brought 17 of 20 leads into the window but broke skew and hold,
-because the round's hold repair runs before the taps' wires are routed
-(the own clock-tree check has not been run on the eighth pass's routed
-database).
+Open, in the order they would be taken: setup, at -27.3 ps on 12
+endpoints in sign-off at acc2c30 (ninth pass), through a BUFx4f that the
+first ECO round's long-wire step put on a net of 30 loads, on a path whose
+cells are mostly SLVT already (runs/route_ninth.rst, section 5); a buffer
+sized to its loads is the next step. Then the moved clock pin's trunk net,
+which the ECO router lays again off the clock layers (a third longer, and
+29 ps later at a leaf), so that the first round leaves hold misses for the
+second to repair. Then the macro clock leads, where taps routed in a
+second ECO round brought 17 of 20 leads into the window but broke skew and
+hold on the sixth pass. The flow's port budgets follow the register
+nearest the mean arrival over both corners of its sessions, 16.5 ps at SS
+away from sign-off's one-corner choice; the second round's 20 ps margin
+covers it on this pass only.
 
 ## Sign-off
 
@@ -340,13 +380,12 @@ and pin access (`scripts/check_lef.tcl`). Each own check has been seen to
 fail on a bad input (`tests/cases/`). `SIGNOFF_FLAGS=--record` writes the
 run's figures into `runs/signoff.csv`.
 
-The last whole sign-off run is that of the eighth pass, at d3b14fc
-(runs/route_eighth.rst, section 6): SIGNOFF FAIL with clocks failing on
-one register clock pin, and slack and electrical open. Of the own checks,
-`xcheck_reset`, `scan_shift` and `check_scan` passed; the run was stopped
-before the others. Its figures are in `runs/signoff.csv`. The last run
-with every own check is that of the sixth pass, at eb6e6f6, where
-`clock_tree` failed on 13 of the 20 macro clock leads.
+The last whole sign-off run is that of the ninth pass, at acc2c30
+(runs/route_ninth.rst, section 6): SIGNOFF FAIL, with slack open at
+-27.3 ps of setup and electrical failing only on its stale pending row;
+every own check passes but `clock_tree` (skew 107.5 ps at SS, 9 of 20
+macro leads outside the window). Its figures are in
+`runs/signoff.csv`.
 
 ## Building
 
@@ -391,7 +430,7 @@ timing-driven buffering on one thread, which more threads do not shorten.
 | `make final` | fill, final database, DEF, netlist, GDS, SPEF and routed timing |
 | `make views` | abstract LEF, one Liberty model a corner (SS, FF), netlist and SDC for chip integration, from the database that sign-off reads, the ECO round's `7_final` (`VIEW_SOURCE=6_final` for the final stage's) |
 | `make views_commit` | the views, their LEF check and the comparison with the block's own timing, copied over the committed `views/` and the tables of the integration notes |
-| `make eco` | one ECO round on the final database (setup by Vt swaps on the extracted parasitics, then electrical repair on the extraction over a placement estimate, a buffer on each net that still shows a slew miss and on each net of the round's own cells with a load over 50 um away, register clock pins over 64 ps at SS moved to their tree's nearest leaf net, and hold repair, saved as `7_eco_edit`), the routing of the changed nets in sessions of their own (a session stopped by DRT-1231 hands the next one the database with the named pin's net unrouted), the routed round's extraction (`7_routed`), Vt swaps on it where setup still misses, with cells on hold paths near a miss kept from them (`7_swap`), a hold guard on a new extraction that lists the swaps to take back (`7_guard_cells.txt`), and its final stage `7_final`, which `make signoff` signs off |
+| `make eco` | two ECO rounds, the first on the final database and the second on the first round's `7_final`. Each round: setup by Vt swaps on the extracted parasitics, then electrical repair on the extraction over a placement estimate, a buffer on each net that still shows a slew miss and on each net of the round's own cells with a load over 50 um away, register clock pins over 64 ps at SS moved to their tree's nearest leaf net, and hold repair (`N_eco_edit`); the routing of the changed nets in sessions of their own (a session stopped by DRT-1231 hands the next one the database with the named pin's net unrouted); the routed round's extraction (`N_routed`); Vt swaps chosen on it where setup still misses, with cells on hold paths near a miss kept from them (a list, `N_swap_cells.txt`; the second round to a margin of 20 ps); a hold guard that applies them to `N_routed`, checks every net's wires and judges hold on a new extraction (`N_guard_cells.txt`); and the final stage `N_final` from `N_routed` with the kept swaps. `make signoff` signs off `8_final` |
 | `make signoff` | everything from a clean checkout to the final GDS and the views, the whole sign-off run, then the own checks |
 | `make macro_clock_taps` | probe: the macro clock taps that would bring every macro lead into 40 to 60 ps on the final database's extracted parasitics (a report, not a stage) |
 | `make rc_correlation` | probe: one wire capacitance and resistance per um for each layer, fitted to the final database's DEF and extraction, beside the platform's `setRC.tcl` values that the stages before extraction use (a report, not a stage) |
