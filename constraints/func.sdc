@@ -97,6 +97,13 @@ set_input_delay  {*}$apb_outside  -min 0   $scan_apb_inputs
 set_output_delay {*}$apb_outside  -max 450 $scan_apb_outputs
 set_output_delay {*}$apb_outside  -min 0   $scan_apb_outputs
 
+# The case analysis above holds scan_en here. The flow lifts it, and these
+# delays then time the scan enable tree for both clocks' chains, as in shift.
+set_input_delay  {*}$core_outside -max 450 [get_ports scan_en]
+set_input_delay  {*}$core_outside -min 0   [get_ports scan_en]
+set_input_delay  {*}$apb_outside  -max 450 -add_delay [get_ports scan_en]
+set_input_delay  {*}$apb_outside  -min 0   -add_delay [get_ports scan_en]
+
 # ------------------------------------------------------------------------------
 # Asynchronous resets
 # ------------------------------------------------------------------------------

@@ -21,9 +21,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ------------------------------------------------------------------------------
 
-# Shift mode selects the scan inputs of every scan flop, opens every clock
-# gate and takes the reset synchronizers out of the path
-set_case_analysis 1 [get_ports scan_en]
+# Test mode takes the reset synchronizers out of the path. scan_en is left
+# free, so that the switch between shift and capture is timed below.
 set_case_analysis 1 [get_ports test_mode]
 
 # ------------------------------------------------------------------------------
@@ -96,6 +95,14 @@ set_input_delay  {*}$apb_outside  -max 4000 $scan_apb_inputs
 set_input_delay  {*}$apb_outside  -min 0    $scan_apb_inputs
 set_output_delay {*}$apb_outside  -max 4000 $scan_apb_outputs
 set_output_delay {*}$apb_outside  -min 0    $scan_apb_outputs
+
+# Scan enable, timed against both clocks' chains. It keeps the core port
+# budget, since the crossing bound of one core period below also applies to
+# its path from one clock's reference to the other clock's registers.
+set_input_delay  {*}$core_outside -max 450 [get_ports scan_en]
+set_input_delay  {*}$core_outside -min 0   [get_ports scan_en]
+set_input_delay  {*}$apb_outside  -max 450 -add_delay [get_ports scan_en]
+set_input_delay  {*}$apb_outside  -min 0   -add_delay [get_ports scan_en]
 
 # ------------------------------------------------------------------------------
 # Asynchronous resets

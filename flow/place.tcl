@@ -23,15 +23,14 @@ report_utilization scan
 
 # An unclocked register, an unconstrained endpoint or a loop stops the flow.
 # Scan inputs are left out, since they are endpoints only once the chains are
-# stitched after this stage, and so are scan enables, which the shift mode
-# constrains.
+# stitched after this stage.
 check_setup -verbose -no_clock -unconstrained_endpoints -loops -generated_clocks \
   > $report_dir/check_setup.txt
 set handle [open $report_dir/check_setup.txt r]
 set problems {}
 foreach line [split [read $handle] "\n"] {
   set line [string trim $line]
-  if {$line eq "" || [string match */SI $line] || [string match */SE $line] \
+  if {$line eq "" || [string match */SI $line] \
       || [string match "Warning: There are * unconstrained endpoints." $line]} {
     continue
   }

@@ -270,6 +270,10 @@ module ferrara_lks
   logic [CHANNELS-1:0]               reply_hit;
   tag_t [CHANNELS-1:0]               reply_tag;
   logic [CHANNELS-1:0]               reply_take;
+  logic [CHANNELS-1:0]               reply_failed;
+  logic [CHANNELS-1:0]               skid_held;
+  tag_t [CHANNELS-1:0]               skid_tag;
+  logic [CHANNELS-1:0]               skid_stale;
 
   assign rpl_valid = {rpl3_valid, rpl2_valid, rpl1_valid, rpl0_valid};
   assign rpl_data  = {rpl3_data, rpl2_data, rpl1_data, rpl0_data};
@@ -295,7 +299,11 @@ module ferrara_lks
       .head_mask  (reply_mask[n]),
       .head_hit   (reply_hit[n]),
       .head_tag   (reply_tag[n]),
-      .head_take  (reply_take[n])
+      .head_stale (reply_failed[n]),
+      .head_take  (reply_take[n]),
+      .skid_held  (skid_held[n]),
+      .skid_tag   (skid_tag[n]),
+      .skid_stale (skid_stale[n])
     );
   end
 
@@ -305,6 +313,7 @@ module ferrara_lks
 
   logic [HALVES-1:0][CHANNELS-1:0]                    half_take;
   logic [HALVES-1:0][CHANNELS-1:0]                    half_drop;
+  logic [HALVES-1:0][CHANNELS-1:0]                    half_skid_stale;
   logic [HALVES-1:0]                                  half_head_done;
   logic [HALVES-1:0]                                  half_head_error;
   logic [HALVES-1:0]                                  issue_error;
@@ -366,8 +375,12 @@ module ferrara_lks
       .rpl_valid     (reply_valid),
       .rpl_tag       (reply_tag),
       .rpl_hit       (reply_hit),
+      .rpl_failed    (reply_failed),
       .rpl_take      (half_take[p]),
       .rpl_drop      (half_drop[p]),
+      .skid_held     (skid_held),
+      .skid_tag      (skid_tag),
+      .skid_stale    (half_skid_stale[p]),
       .alloc_want    (alloc_want),
       .alloc_accept  (alloc_accept),
       .end_valid     (end_valid),
@@ -474,6 +487,7 @@ module ferrara_lks
   end
 
   assign reply_take = half_take[0] | half_take[1];
+  assign skid_stale = half_skid_stale[0] | half_skid_stale[1];
   assign head_done  = head[0] ? half_head_done[1] : half_head_done[0];
   assign head_error = head[0] ? half_head_error[1] : half_head_error[0];
 

@@ -16,8 +16,14 @@ module lks_half
   input  logic [CHANNELS-1:0]             rpl_valid,
   input  tag_t [CHANNELS-1:0]             rpl_tag,
   input  logic [CHANNELS-1:0]             rpl_hit,
+  input  logic [CHANNELS-1:0]             rpl_failed,
   output logic [CHANNELS-1:0]             rpl_take,
   output logic [CHANNELS-1:0]             rpl_drop,
+
+  // Replies waiting in each channel's skid entry
+  input  logic [CHANNELS-1:0]             skid_held,
+  input  tag_t [CHANNELS-1:0]             skid_tag,
+  output logic [CHANNELS-1:0]             skid_stale,
 
   // In-flight write table allocation
   output logic [CHANNELS-1:0]             alloc_want,
@@ -72,6 +78,7 @@ module lks_half
   logic [IDX_W-1:0]                       rpl_idx   [CHANNELS];
   logic [CHANNELS-1:0]                    duplicate;
   logic [CHANNELS-1:0]                    stale;
+  logic [IDX_W-1:0]                       skid_idx  [CHANNELS];
   logic [CHANNELS-1:0]                    apply;
   logic [STEP_W-1:0]                      next_step [CHANNELS];
 
@@ -111,7 +118,7 @@ module lks_half
     for (int n = 0; n < CHANNELS; n++) begin
       mine[n]    = rpl_valid[n] & (rpl_tag[n].ctx[0] == 1'(PARITY));
       rpl_idx[n] = rpl_tag[n].ctx[CTX_W-1:1];
-      stale[n]   = ~pending[rpl_idx[n]] | (rpl_tag[n].seq != seq[rpl_idx[n]]);
+      stale[n]   = rpl_failed[n] | ~pending[rpl_idx[n]] | (rpl_tag[n].seq != seq[rpl_idx[n]]);
     end
     for (int n = 0; n < CHANNELS; n++) begin
       duplicate[n] = 1'b0;
@@ -123,6 +130,15 @@ module lks_half
       rpl_drop[n]   = mine[n] & (duplicate[n] | stale[n]);
       alloc_want[n] = mine[n] & ~duplicate[n] & ~stale[n];
       next_step[n]  = rpl_hit[n] ? rpl_tag[n].next_hit : rpl_tag[n].next_miss;
+    end
+  end
+
+  // Same check on the skid entries, failures kept by lks_reply_in
+  always_comb begin
+    for (int n = 0; n < CHANNELS; n++) begin
+      skid_idx[n]   = skid_tag[n].ctx[CTX_W-1:1];
+      skid_stale[n] = skid_held[n] & (skid_tag[n].ctx[0] == 1'(PARITY))
+                    & (~pending[skid_idx[n]] | (skid_tag[n].seq != seq[skid_idx[n]]));
     end
   end
 

@@ -25,7 +25,13 @@ module lks_reply_in
   output logic [MASK_W-1:0] head_mask,
   output logic              head_hit,
   output tag_t              head_tag,
-  input  logic              head_take
+  output logic              head_stale,
+  input  logic              head_take,
+
+  // Reply waiting in the skid entry, checked every cycle
+  output logic              skid_held,
+  output tag_t              skid_tag,
+  input  logic              skid_stale
 );
 
   localparam int PAYLOAD_W = DATA_W + MASK_W + 1 + TAG_W;
@@ -44,6 +50,8 @@ module lks_reply_in
   logic                 port_clk;
   logic                 skid_clk;
   logic                 ready_q;
+  logic                 skid_failed;
+  logic                 port_failed;
 
   assign rpl_ready = ready_q;
   assign incoming  = {rpl_data, rpl_mask, rpl_hit, rpl_tag};
@@ -73,6 +81,25 @@ module lks_reply_in
     end else begin
       port_valid <= port_valid_next;
       skid_valid <= skid_valid_next;
+    end
+  end
+
+  // A reply can wait in the skid entry while its context makes further
+  // requests, and its sequence bit can then match again. A failed check is
+  // therefore kept with the entry and carried into the port register.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_failed <= 1'b0;
+      port_failed <= 1'b0;
+    end else begin
+      if (skid_load) begin
+        skid_failed <= 1'b0;
+      end else if (skid_valid) begin
+        skid_failed <= skid_failed | skid_stale;
+      end
+      if (port_load) begin
+        port_failed <= skid_valid & (skid_failed | skid_stale);
+      end
     end
   end
 
@@ -110,7 +137,11 @@ module lks_reply_in
   end
 
   assign head_valid = port_valid;
+  assign head_stale = port_failed;
   assign {head_data, head_mask, head_hit, head_tag} = port_payload;
+
+  assign skid_held = skid_valid;
+  assign skid_tag  = skid_payload[TAG_W-1:0];
 
   // Assertions
   a_no_overflow: assert property (@(posedge clk) disable iff (rst)

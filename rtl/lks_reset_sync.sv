@@ -28,7 +28,8 @@ module lks_reset_sync (
     end
   end
 
-  // Scan drives the reset pin directly in test mode
+  // Test mode bypasses meta and sync. pipe1 and pipe2 stay off the scan
+  // chains, so the pin still reaches rst through them, two edges late.
   assign released = test_mode ? rst_n_async : sync;
 
   // Two plain stages, so that assertion is a timed path as well
