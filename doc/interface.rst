@@ -40,16 +40,16 @@ not reset.
 The clock, reset and scan control pins are listed in the table below. They
 are placed on the north edge.
 
-=============  =====  =====  ======  =====  ================================================
-Name           Dir    Width  Clock   Reset  Meaning
-=============  =====  =====  ======  =====  ================================================
-``clk``        in     1      n/a     n/a    Core clock, 1.25 ns in mode func, 10 ns in mode shift
-``rst_n``      in     1      async   n/a    Core-domain reset, active low, asserted asynchronously
-``pclk``       in     1      n/a     n/a    APB clock, 10 ns, asynchronous to ``clk``
-``presetn``    in     1      async   n/a    APB-domain reset, active low, asserted asynchronously
-``scan_en``    in     1      static  n/a    Scan shift enable, 0 in mode func, 1 in mode shift
-``test_mode``  in     1      static  n/a    Test mode, 0 in mode func, 1 in mode shift
-=============  =====  =====  ======  =====  ================================================
+=============  =====  =====  =========  =====  ================================================
+Name           Dir    Width  Clock      Reset  Meaning
+=============  =====  =====  =========  =====  ================================================
+``clk``        in     1      n/a        n/a    Core clock, 1.25 ns in mode func, 10 ns in mode shift
+``rst_n``      in     1      async      n/a    Core-domain reset, active low, asserted asynchronously
+``pclk``       in     1      n/a        n/a    APB clock, 10 ns, asynchronous to ``clk``
+``presetn``    in     1      async      n/a    APB-domain reset, active low, asserted asynchronously
+``scan_en``    in     1      clk, pclk  n/a    Scan enable, 0 in mode func, 1 to shift and 0 to capture in mode shift
+``test_mode``  in     1      static     n/a    Test mode, 0 in mode func, 1 in mode shift
+=============  =====  =====  =========  =====  ================================================
 
 2.2  Context input
 -------------------
@@ -148,9 +148,15 @@ Name               Dir    Width  Clock        Reset  Meaning
 ``scan_out``       out    48     clk, pclk    n/a    Chain outputs, in the same order
 =================  =====  =====  ===========  =====  ======================================
 
-In mode shift, ``test_mode`` takes the reset synchronizers out of the reset
-paths, so that the reset pins control the internal resets directly. Each
-chain holds at most 450 flops of one clock domain. The kit's scan flops
+In mode shift, ``scan_en`` is timed as an input of both ``clk`` and ``pclk``
+(Ferrara-LKS Integration Notes, section 6). ``test_mode`` takes the two
+synchronizing flops of each reset synchronizer out of its path. The two plain
+flops that follow them are not on the chains, so each reset pin reaches its
+internal reset through them, two rising edges of its clock late. The internal
+resets are therefore held by the pins, with a delay of two edges of the test
+clock.
+
+Each chain holds at most 450 flops of one clock domain. The kit's scan flops
 have only an inverting output, so a chain can invert the data it shifts. The
 inversion of each chain is given by the scan insertion's chain report.
 
@@ -201,9 +207,10 @@ beats. The block frames contexts by ``ctx_in_last`` and takes each context's
 identifier when its first beat is taken.
 
 ``ctx_in_ready`` is low before the first beat of a context while ``CTRL.enable``
-is 0 or while all 256 identifiers are held. Once the first beat is taken,
-``ctx_in_ready`` stays high until the beat with ``ctx_in_last`` has been
-taken, so the block never holds a context back halfway. This holds also when
+is 0 or while all 256 identifiers are held. Otherwise, outside reset,
+``ctx_in_ready`` is high. Once the first beat is taken, ``ctx_in_ready``
+stays high until the beat with ``ctx_in_last`` has been taken, so the block
+never holds a context back halfway. This holds also when
 ``CTRL.enable`` is cleared inside a context. The context is taken whole, and
 ``ctx_in_ready`` falls after its last beat. When ``CTRL.enable`` is cleared
 between contexts, ``ctx_in_ready`` is low before the APB write that clears it
@@ -232,12 +239,12 @@ request, and the fabric takes it at the edge that ends the cycle. The fabric
 has no ready signal and must take every request.
 
 Each channel holds a credit count of 0 to 8, which is 8 after reset. A request
-is sent only when it has a credit, and it takes one. Each edge at which
-``reqN_credit`` is high returns one credit. A credit returned at edge e can be
-used by a request whose ``reqN_valid`` rises at edge e + 1. The count after a
-cycle is the count before it, less the request sent, plus the credit returned.
-A credit that would raise the count above 8 is not counted and sets
-``STATUS.credit_overflow[n]``.
+is sent only when it has a credit. A request takes its credit at the edge at
+which ``reqN_valid`` rises. Each edge at which ``reqN_credit`` is high returns
+one credit. A credit returned at edge e enters the count at edge e + 1, and a
+request whose ``reqN_valid`` rises at edge e + 1 can use it. When the count is
+8 and no request takes a credit at edge e + 1, the credit is not counted and
+sets ``STATUS.credit_overflow[n]``. ``CREDITS`` shows this count.
 
 Requests leave from two issue pipelines, which share each channel in
 round-robin order. The order of requests of different contexts on one
@@ -248,8 +255,10 @@ channel is free.
 
 A reply is one beat and is taken by its tag, whichever channel it arrives on.
 Replies can arrive in any order. Each channel's replies are taken in the order
-offered. ``rplN_ready`` is low while the channel's input buffer is full,
-which can happen while a burst of result writes waits for one bank.
+offered. The input buffer of a channel is its input register R0 (section
+7.1) and one skid register behind it. ``rplN_ready`` is low while the buffer
+is full, which can happen while a burst of result writes waits for one bank,
+and high otherwise, outside reset.
 
 A taken reply writes byte i of ``rplN_data`` into byte i of row ``tag.row`` of
 context ``tag.ctx`` for every i with ``rplN_mask[i]`` set. It then moves the
@@ -262,13 +271,20 @@ reply to that request is accepted at R1. The I2 edge comes at least 5 edges
 before ``reqN_valid`` rises with the request, so a request is outstanding
 before it appears at the port.
 
-A reply is dropped when its context has no request outstanding or when
-``tag.seq`` differs from the context's sequence bit. When replies for one
-context arrive on several channels in one cycle, both checks are applied to
-each of them first. Of the replies that pass, the one on the lowest-numbered
-channel is taken and the others are dropped as duplicates. A dropped reply is
-still taken at the port. It writes nothing, is counted in ``DROP_COUNT`` and
-sets ``STATUS.reply_dropped``.
+A reply is checked in every cycle from the edge that takes it at the port
+until it leaves R0, whether it waits in the skid register or in R0. It is
+dropped when, in any of these cycles, its context has no request
+outstanding or ``tag.seq`` differs from the context's sequence bit. A reply is
+therefore judged from the edge that takes it at the port, and a request that
+its context makes later cannot make it pass. When replies for one context are
+in R0 on several channels in one cycle, both checks are applied to each of
+them first. Of the replies that pass, the one on the lowest-numbered channel
+is accepted and the others are dropped as duplicates.
+
+A dropped reply is still taken at the port and writes nothing. It is counted
+in ``DROP_COUNT``, and sets ``STATUS.reply_dropped``, at the edge at which it
+leaves R0. This is the edge after it reaches R0, unless it passed the checks
+and waited in R0 for an in-flight entry before it failed them.
 
 Each identifier has one sequence bit. It toggles at every request, carries
 over from one context to the next on the same identifier, and is cleared only
@@ -278,16 +294,18 @@ carries the inverse of the last request made on that identifier before it.
 
 The checks place two requirements on the fabric:
 
-* A duplicate of a reply must reach the block before the reply to the next
-  request on the same identifier, which can belong to a later context. Such a
-  duplicate is dropped, because its context then has no request outstanding
-  or has toggled its sequence bit. A later duplicate can meet the bit toggled
-  back by a further request and be taken as that request's reply.
-* A reply that answers no request (a stray reply) is dropped while its
-  identifier has no request outstanding or when its sequence bit differs. A
-  stray reply that carries the identifier and sequence bit of an outstanding
-  request cannot be told from the genuine reply, so the fabric must never
-  deliver one.
+* A duplicate of a reply must be taken at the port before the reply to the
+  next request on the same identifier, which can belong to a later context.
+  Of the reply and its duplicate, the first to be accepted writes, and the
+  other is dropped because its context then has no request outstanding or has
+  toggled its sequence bit. A later duplicate can meet the bit toggled back
+  by a further request and be accepted as that request's reply.
+* A reply that answers no request (a stray reply) is judged by its
+  context's state at the edge that takes it at the port. It is dropped when
+  its identifier has no request outstanding or its sequence bit differs. A
+  stray reply that carries the identifier and sequence bit of a request
+  outstanding at that edge cannot be told from the genuine reply, so the
+  fabric must never deliver one.
 
 ==========
 4  Formats
@@ -371,7 +389,13 @@ A context that has ended, normally or on an error, leaves once every earlier
 context has left and every result write of its own has been completed in the
 context store. Its four rows are sent as they stand. A context that ended on
 a failed step carries the rows written up to that step. ``ERROR_COUNT`` counts
-every context that ends on an error, framing errors included.
+every context that ends on an error, framing errors included. A short or long
+context is counted 2 edges after the edge that takes its beat with
+``ctx_in_last``, or its fourth beat when it is long.
+
+With ``res_out_ready`` held low the block takes at most 259 contexts. 256 of
+them hold identifiers, and the result beats of the other three wait in the
+block's output buffer.
 
 ============
 6  Registers
@@ -395,7 +419,7 @@ Address        Name           Access             Reset       Fields
 0x1008         IRQ_ENABLE     RW                 0x00000000  Bits 4:0, interrupt enable for STATUS bits 4:0
 0x100C         DROP_COUNT     RO, write clears   0x00000000  Bits 15:0, dropped replies, saturating at 0xFFFF
 0x1010         ERROR_COUNT    RO, write clears   0x00000000  Bits 15:0, contexts ended on an error, saturating at 0xFFFF
-0x1014         CREDITS        RO                 0x00008888  Bits 4n + 3:4n, credit count of channel n
+0x1014         CREDITS        RO                 0x00008888  Bits 4n + 3:4n, credit count of channel n (section 3.4)
 0x1018         LIVE           RO                 0x00000000  Bits 8:0, identifiers held (section 5)
 =============  =============  =================  ==========  ==============================================
 
@@ -415,9 +439,9 @@ The profile table is held twice, once for each issue pipeline, in memories
 without a write mask. A write to bits 31:0 of any entry is held in a holding
 register and changes no entry. A write to bits 63:32 of entry e then writes
 the whole entry e to both copies at one edge, with bits 31:0 taken from the
-holding register. The holding register is cleared by the core reset. A read
-of either word returns the entry as last written to the table, never the
-holding register.
+holding register, and leaves the holding register unchanged. The holding
+register is cleared by the core reset. A read of either word returns the
+entry as last written to the table, never the holding register.
 
 The profile table is not reset, and it keeps its contents through a core
 reset. Its contents after power-up are not defined, so software must write
@@ -431,9 +455,11 @@ entirely after the write.
 ---------------------------------
 
 The registers are in the core clock domain and are reached through a
-handshake. An access therefore has wait states. The access phase lasts 3 to 6
-``pclk`` cycles at the nominal clocks, and a testbench must accept any number
-of wait states.
+handshake. An access that reaches the core therefore has wait states. Its
+access phase lasts 3 to 6 ``pclk`` cycles at the nominal clocks, and a
+testbench must accept any number of wait states. An access that ends with
+``apb_pslverr`` because of its address, or because the core is in reset when
+its access phase begins (section 8.2), completes without wait states.
 
 ``irq`` is the OR of the STATUS bits enabled in IRQ_ENABLE. It is formed in
 a ``clk`` register and synchronized into ``pclk``, so it follows a change of
@@ -503,9 +529,12 @@ sustained_cycles`` and ``FIGURE sustained_packets``. These are the cycles and
 the finished contexts of a steady window, which begins at the last result
 beat of the 64th context and ends at the last result beat of the 64th
 context before the end of the run, so the filling and draining of the
-identifiers is left out and the window holds 672 contexts. The result
-receiver of the workload run holds ``res_out_ready`` low for the first 400
-cycles after the first context is offered. Finished contexts queue up in the
+identifiers is left out and the window holds 672 contexts. The fabric of the
+workload run lets each reply be taken from 4 to 24 cycles after the edge that
+takes its request, and returns the request's credit 1 to 4 cycles after that
+edge, each delay drawn uniformly. The result receiver of the workload run
+holds ``res_out_ready`` low for the first 400 cycles after the first context
+is offered. Finished contexts queue up in the
 block, and the window measures the block's own rate. With a receiver ready
 from the start, the window would also carry the difference in latency
 between its two end contexts, which is random.
@@ -548,8 +577,8 @@ the core state. No result leaves for a context taken before the reset.
 ``rplN_ready`` rises at the edge after the release of the internal reset, so
 the first reply can be taken at the sixth or seventh rising edge of ``clk``
 after ``rst_n`` rises. ``ctx_in_ready`` stays low until software sets
-``CTRL.enable``. A credit returned after the release is counted and, since
-the count is already 8, sets ``credit_overflow``.
+``CTRL.enable``. A credit returned after the release finds the count at 8,
+so it is not counted and sets ``credit_overflow`` (section 3.4).
 
 The sender of contexts is not reset by ``rst_n``. The beats that it offers
 after the reset, up to its next ``ctx_in_last``, form one context. That
@@ -570,10 +599,11 @@ guaranteed from that edge on. An earlier access can end with
 
 An access whose access phase begins between the fall of ``rst_n`` and the
 assertion of the APB side's synchronizer ends with ``apb_pslverr`` and may or
-may not have taken effect. After a short pulse on ``rst_n`` the core can leave
-its own reset before the APB side sees the reset at all, so such an access
-can be performed by the core after the core's reset and still end with
-``apb_pslverr``.
+may not have taken effect. An access whose access phase begins at the edge
+at which the synchronizer asserts counts as begun before the assertion. After
+a short pulse on ``rst_n`` the core can leave its own reset before the APB
+side sees the reset at all, so such an access can be performed by the core
+after the core's reset and still end with ``apb_pslverr``.
 
 An access that is in flight when ``rst_n`` falls completes normally when the
 core acknowledged it before the reset, and has then taken effect. Otherwise
@@ -610,8 +640,13 @@ request and reply of the cluster that it holds, drives no credit and no reply
 while it is in reset, and starts again with no request of the cluster
 outstanding, which is the block's full credit count of 8 per channel. It
 must be out of reset before software sets ``CTRL.enable`` again. The result
-receiver discards a result that has not received its fourth beat. The
-testbench's fabric and receiver models follow these rules.
+receiver discards a result that has not received its fourth beat. The port
+and the receiver stay in reset through the third rising edge of ``clk`` after
+``rst_n`` falls, so that they drop the transfers that the block makes before
+its internal reset asserts. The testbench's fabric and receiver models follow
+these rules, except that they are reset by ``rst_n`` itself, so a pulse on
+``rst_n`` shorter than three ``clk`` cycles can release them before the third
+edge.
 
 ===========================================
 9  Requests that meet on one resource
@@ -635,10 +670,10 @@ APB profile write and a pipeline's read         The write takes one select cycle
 APB profile read and a pipeline's read          The read takes one select cycle from pipeline 0 and reads its copy. Nothing is delayed beyond that cycle.
 STATUS event and clearing write                 The bit stays set.
 Counter event and clearing write                The counter holds the count of that cycle.
-Credit return and request in one cycle          Both are counted. A credit returned at edge e can be used by a request loaded at edge e + 1.
-Credit return at the full count                 With no request sent in the same cycle, the credit is not counted and sets ``STATUS.credit_overflow[n]``.
-Duplicate reply                                 Dropped when it arrives before the reply to the next request on its identifier. The fabric must never deliver one later (section 3.5).
-Stray reply (no request outstanding)            Dropped and counted in DROP_COUNT.
+Credit return and request in one cycle          Both are counted. A credit returned at edge e enters the count at edge e + 1, and a request whose ``reqN_valid`` rises there can use it.
+Credit return at the full count                 When the count is 8 and no request takes a credit at edge e + 1, the credit returned at edge e is not counted and sets ``STATUS.credit_overflow[n]``.
+Duplicate reply                                 Dropped when taken at the port before the reply to the next request on its identifier. The fabric must never deliver one later (section 3.5).
+Stray reply (no request outstanding)            Dropped and counted in DROP_COUNT. It is judged at the edge that takes it at the port (section 3.5).
 Stray reply matching an outstanding request     Taken as the genuine reply. The fabric must never deliver one (section 3.5).
 Reset and transfer in one cycle                 A transfer before the internal reset takes place and is lost with the core state. No transfer takes place while the internal reset is asserted.
 APB access in flight when ``rst_n`` falls       Completes normally if the core acknowledged it before its reset. Otherwise ends with ``apb_pslverr`` and may or may not have taken effect (section 8.2).
