@@ -277,7 +277,18 @@ life, which the queue depth of section 11.4 includes.
 
 A reply that waits in R0 blocks its own channel only. The next reply on that
 channel goes to the skid register, and ``rplN_ready`` is low while the skid
-register is in use. Dropped replies need no entry and are never held.
+register is in use. The reply in the skid register can wait for as long as
+lower-numbered channels keep taking the freed entries of the bank that R0
+waits for, long enough for its context to make two further requests and
+toggle its sequence bit back. The reply in each skid register is therefore
+checked in every cycle against its context's pending and sequence bits, with
+the same check as R0. A failed check is kept with the entry (``skid_failed``)
+and carried into R0 when the entry moves there (``port_failed``), and the
+reply is then dropped from R0 like any other stale reply, at the edge after
+it reaches R0. A reply taken straight into R0 is checked there from the cycle
+after the edge that takes it. A reply is thus judged from the edge that takes
+it at the port, and a request that its context makes later cannot make it
+pass. Dropped replies need no entry and are never held.
 
 =======================
 6  Clocks and resets
@@ -477,8 +488,7 @@ Signal                   Direction      Crossing
 The flow swaps every flop for the kit's scan flop, which has no asynchronous
 reset and only an inverting output. Every flop therefore uses a synchronous
 reset, and the chains invert. Every flop is on a chain except the first stage
-of each ``lks_sync`` and the ``meta`` and ``sync`` flops of each
-``lks_reset_sync``. The ``pipe1`` and ``pipe2`` flops are on chains. No chain
+of each ``lks_sync`` and the four flops of each ``lks_reset_sync``. No chain
 ends on a synchronizer's first stage.
 
 There are 48 chains. Chains 0 to 46 hold ``clk`` flops and chain 47 holds the
@@ -487,9 +497,16 @@ flops (the limit is 500), and chains are stitched by placement. Scan shift
 runs at 100 MHz on both clocks.
 
 ``scan_en`` drives the test enable of every clock gate, so every gated flop
-shifts. ``test_mode`` takes the reset synchronizers out of the reset paths.
-The functional mode has ``scan_en`` and ``test_mode`` at 0, the shift mode at
-1.
+shifts. ``test_mode`` takes ``meta`` and ``sync`` out of each reset
+synchronizer. Because ``pipe1`` and ``pipe2`` are off the chains, a reset pin
+in test mode still reaches its internal reset through them, so the internal
+resets are held by the pins with a delay of two edges of the test clock.
+
+The functional constraints hold ``scan_en`` and ``test_mode`` at 0. The flow
+lifts that case analysis, so that the scan enable tree is timed and repaired
+through the input delays that ``scan_en`` carries against both clocks. The
+shift constraints hold ``test_mode`` at 1 and time ``scan_en`` with the same
+input delays, so the switch between shift and capture is timed at 100 MHz.
 
 =============
 8  Floorplan
@@ -794,13 +811,18 @@ by a booking waits at most 4 cycles.
 -------------------------------------
 
 At one context every 4 cycles, 256 identifiers allow a mean stay of 1,024
-cycles per context. On an idle path a context of four lookups stays about
-56 + 4L cycles, where L is the fabric's and engine's round trip from request
-to reply. The 56 cycles are 4 for the beats, 11 to the first request, 3 x 10
-from a reply to the next request, 3 from the last reply to done and about 8
-for the booked reads and the output. The identifiers therefore carry the
-sustained rate up to a mean round trip of about 240 cycles per lookup,
-including any wait for an older context to leave first.
+cycles per context. On an idle path a context of four lookups holds its
+identifier for 59 + 4L cycles, where L is the fabric's and engine's round trip
+from the take of a request to the take of its reply. The 59 cycles are 3 from
+the first beat to the fourth, 11 to the first request, 3 x 10 from a reply to
+the next request and 15 from the last reply until the identifier is free. Of
+these 15, 7 pass before egress books the context, which it does only once the
+last in-flight entry has been removed, and 8 before the bank has read the
+fourth row. The first result beat is taken at the same edge when the result
+port is ready. The bare path would allow a mean round trip of about 240
+cycles, but a context also waits for every older context to leave first, so
+the identifiers carry the sustained rate up to a mean round trip of about
+220 cycles per lookup.
 
 The sustained rate needs one request per cycle, half a request per pipeline,
 against a pipeline capacity of one. Each bank sees one context every 16
@@ -816,8 +838,11 @@ A credit returned at edge e is used by a request loaded at e + 1 and taken at
 e + 2, so the block's share of the credit loop is 2 cycles. Eight credits
 keep a channel at one request per cycle when the fabric returns each credit
 within 6 cycles of taking the request. At the sustained rate, with the
-lookups spread over the four engines, eight credits cover a loop of 32
-cycles.
+lookups spread over the four engines, eight credits cover a loop of 24
+cycles, which is a credit returned within 22 cycles of the take. The mean load
+of a quarter request per cycle on each channel would allow 32, but a request
+that waits for a credit at the head of its pipeline's in-order output FIFO
+(section 3.3) also holds back the requests for other channels behind it.
 
 Up to 7 requests can be in I0 to K4 of one pipeline, and selection needs one
 free FIFO slot more than that. An output FIFO of 8 requests is therefore the
