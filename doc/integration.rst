@@ -172,16 +172,20 @@ Chip integration must follow two rules for ``rst_n``:
 2. ``rst_n`` also resets the framing of the receiver on the result port. The
    receiver discards a result whose fourth beat it has not received.
 
+The port and the receiver stay in reset through the third rising edge of
+``clk`` after ``rst_n`` falls, so that they drop the transfers that the block
+makes before its internal reset asserts.
+
 The senders of contexts need not be reset. The block frames their remaining
 beats after a core reset as described in the Ferrara-LKS Interface
 Specification, section 8.2.
 
 The lookup fabric must also meet two rules for replies, which follow from the
 block's one-bit sequence check (Ferrara-LKS Interface Specification, section
-3.5). A duplicate of a reply must reach the block before the reply to the
-next request on the same context identifier. A reply that answers no request
-must never carry the identifier and sequence bit of a request that is
-outstanding.
+3.5). A duplicate of a reply must be taken at the port before the reply to
+the next request on the same context identifier. A reply that answers no
+request must never carry the identifier and sequence bit of a request that is
+outstanding at the edge that takes the reply at the port.
 
 ===========
 5  Power
@@ -225,18 +229,21 @@ given in the table below.
 =================  ===========  =======================================================
 Port               Width        Use
 =================  ===========  =======================================================
-``scan_en``        1            0 in mode func, 1 in mode shift. Drives every clock gate's test enable.
-``test_mode``      1            0 in mode func, 1 in mode shift. Takes the reset synchronizers out of the reset paths.
+``scan_en``        1            0 in mode func. In mode shift 1 to shift and 0 to capture, with an input delay of 450 ps (0 ps minimum) against the mean clock arrival of ``clk`` and of ``pclk``. Drives every clock gate's test enable.
+``test_mode``      1            0 in mode func, 1 in mode shift. Takes the two synchronizing flops of each reset synchronizer out of its reset path.
 ``scan_in``        48           Chain inputs. Chains 0 to 46 on ``clk``, chain 47 on ``pclk``.
 ``scan_out``       48           Chain outputs, in the same order.
 =================  ===========  =======================================================
 
 Every flop is on a chain except the first stages of the synchronizers and the
-two clearing stages of each reset synchronizer. Each chain holds flops of one
+four flops of each reset synchronizer. Each chain holds flops of one
 clock domain, no more than 450 (the specification's limit is 500), and is
 stitched by placement and ordered again by clock arrival after the tree. Scan
 shift runs at 100 MHz on both clocks, with ``rst_n`` and ``presetn`` held by
-the tester.
+the tester. In test mode each reset pin reaches its internal reset through the
+two plain flops of its synchronizer, which are off the chains, so the
+internal resets are held by the pins with a delay of two edges of the test
+clock.
 The kit's scan flop has only an inverting output and each flop's scan input
 takes the previous flop's inverted output, so a chain inverts the data it
 shifts when its length is odd. The chain lengths are given in section 9.5,
@@ -260,17 +267,17 @@ folder.
 =================================  =====================================  ============================================================
 View                               File                                   Content
 =================================  =====================================  ============================================================
-GDS                                ``build/flow/7_final.gds``             Full layout of the block, SRAMs as empty cells
+GDS                                ``build/flow/8_final.gds``             Full layout of the block, SRAMs as empty cells
 LEF abstract                       ``views/ferrara_lks.lef``              Outline, signal pins as placed, VDD and VSS pins on M9, blockages
 Liberty model, SS                  ``views/ferrara_lks_ss.lib``           Port timing of mode func at SS, 0.63 V, 100 C
 Liberty model, FF                  ``views/ferrara_lks_ff.lib``           Port timing of mode func at FF, 0.77 V, 0 C
 Netlist                            ``build/flow/views/ferrara_lks.v``     Final netlist, scan inserted, without taps, fillers and decaps
-SPEF                               ``build/flow/7_final.spef``            Extracted parasitics of the final routing
+SPEF                               ``build/flow/8_final.spef``            Extracted parasitics of the final routing
 SDC                                ``build/flow/views/ferrara_lks.sdc``   Functional constraints as the views read them, budgets resolved to their reference registers
 =================================  =====================================  ============================================================
 
-The views are written from the database that sign-off reads, the ECO round's
-``7_final`` by default (``VIEW_SOURCE=6_final`` takes the final stage's).
+The views are written from ``8_final``, the second ECO round's database, which
+sign-off reads (``VIEW_SOURCE=6_final`` takes the final stage's).
 ``make views`` writes the abstract, netlist and SDC in the SS session and
 each Liberty model in a session of its own corner, checks the abstract
 (``make check_lef``) and compares each model with the block's own timing

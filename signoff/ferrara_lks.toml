@@ -91,7 +91,7 @@ reason = "core reset pin into its own pclk reset synchronizer; its output core_i
 scheme = "other"
 from   = ["rst_n", "presetn"]
 modes  = ["shift"]
-reason = "test_mode takes meta and sync out of every reset synchronizer, so the pins drive pipe1 of each directly and scan controls the internal resets; the pins are held by the tester during shift and pipe1 and pipe2 keep the assertion timed (max_delay of one core period in the shift constraints)"
+reason = "test_mode takes meta and sync out of every reset synchronizer, so each pin reaches its internal reset through pipe1 and pipe2, two clock edges late; both stages are off the scan chains, the tester holds the pins during shift, and the assertion stays timed (max_delay of one core period in the shift constraints)"
 
 # Handshake levels
 
