@@ -282,9 +282,10 @@ package lks_ref_model;
     // Replies of one cycle
     // ------------------------------------------------------------------------
 
-    // Every reply is checked against the state before the cycle. Of those
-    // that pass for one context, the lowest channel's is taken, so a stale
-    // copy on a lower channel does not shadow the genuine reply.
+    // Every reply is judged at the edge that takes it at the port, against
+    // the state before that edge, however long it then waits in the block.
+    // Of those that pass for one context, the lowest channel's is taken, so
+    // a stale copy on a lower channel does not shadow the genuine reply.
     function string reply_cycle(bit valid [CHANNELS], logic [DATA_W-1:0] data [CHANNELS],
                                 logic [MASK_W-1:0] mask [CHANNELS], bit hit [CHANNELS],
                                 tag_t tag [CHANNELS], longint at_edge, output bit dropped [CHANNELS]);

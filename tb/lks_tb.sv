@@ -41,6 +41,7 @@ module lks_tb;
   localparam int P_MERGE     = 34;   // two writes of row 2, then a key read of row 2
   localparam int P_SKIP      = 35;   // engine 1 writes row 1, then a key read of row 3
   localparam int P_EARLY     = 36;   // write row 2, key read of row 0, then a key read of row 2
+  localparam int P_CHAIN     = 37;   // four steps, each keyed on the row that the step before wrote
   localparam int P_SPARE     = 40;   // 40..47, loaded while traffic runs
   localparam int P_WALK_HIGH = 32;   // 32..33, four lookups, upper profile memories
   localparam int P_COMMIT    = 48;   // 48..63, one lookup, written through a core reset
@@ -278,6 +279,7 @@ module lks_tb;
   int unsigned request_ctx [CHANNELS][$];
   int unsigned queue_entries [BANKS];
   longint      shared_reply_edge = -1;
+  longint      reply_take_edge [CHANNELS] = '{default: -1};
 
   // Reply taken before the request that it answers reaches the port. The
   // model sees it just after that request.
@@ -418,6 +420,9 @@ module lks_tb;
       hit[n]   = rpl_hit[n];
       tag[n]   = tag_t'(rpl_tag[n]);
       any      = any || valid[n];
+      if (valid[n]) begin
+        reply_take_edge[n] = at_edge;
+      end
     end
     for (int n = 1; n < CHANNELS; n++) begin
       for (int m = 0; m < n; m++) begin
@@ -1680,6 +1685,108 @@ module lks_tb;
     drain();
   endtask
 
+  // A reply waits in the skid register of channel 1 while its R0 waits for
+  // a bank 0 entry, and channel 0 takes every entry that bank 0 frees. The
+  // waiting reply is an exact copy of the step 0 reply of X (identifier
+  // base + 1), or a stray with X's identifier and the sequence bit of that
+  // step 0 request, taken when X has no request outstanding. X makes its
+  // step 1 and step 2 requests while the reply waits, so that the sequence
+  // bit matches again when it reaches R0. Edges count from the first reply
+  // of channel 0's stream, and credits return one cycle after each take.
+  task automatic skid_wait_case(bit stray);
+    localparam int CONTEXTS_HELD = 200;
+    int unsigned base;
+    int unsigned ctx;
+    int unsigned drops;
+    longint      at;
+    longint      copy_edge;
+    longint      step1;
+    longint      step2;
+    longint      rise;
+    reply_t      first;
+    int          channel;
+    tag_t        tag;
+    string       kind;
+
+    kind = stray ? "stray" : "copy";
+    align_bank(0);
+    base = next_id(0);
+    ctx  = next_id(1);
+
+    // Bank 0 on channel 0 with context base on channel 1, X, the rest spread
+    u_fabric.hold_replies = 1'b1;
+    u_fabric.credit_min   = 1;
+    u_fabric.credit_max   = 1;
+    for (int i = 0; i < CONTEXTS_HELD; i++) begin
+      if (i == 0) begin
+        send_context(P_ONE + 1);
+      end else if (i == 1) begin
+        send_context(P_CHAIN);
+      end else if (i % BANKS == 0) begin
+        send_context(P_ONE + 0);
+      end else begin
+        send_context(P_ONE + 1 + i % 3);
+      end
+    end
+    wait_for(WAIT_PENDING, CONTEXTS_HELD, 0, 4000);
+    wait_for(WAIT_SENDER_IDLE, 0, 0, 4000);
+
+    // Stream on channel 0, base's reply waits in R0 of channel 1 from edge
+    // 4, X's step 0 reply at edge 5, the waiting reply at edge 7 or 8
+    void'(u_fabric.peek_reply(ctx, first, channel));
+    drops = model.drops;
+    at    = edge_count + 8;
+    for (int k = 1; k < CONTEXTS_HELD / BANKS; k++) begin
+      void'(u_fabric.release_reply((base + BANKS * k) % CONTEXTS, at));
+    end
+    void'(u_fabric.release_reply(base, at + 4));
+    void'(u_fabric.release_reply(ctx, at + 5));
+    if (stray) begin
+      tag           = first.tag;
+      tag.row       = 2'd0;
+      tag.next_hit  = step_code(3);
+      tag.next_miss = step_code(3);
+      u_fabric.inject(1, tag, random_row(), '1, 1'b0, at + 8);
+    end else begin
+      u_fabric.inject(1, first.tag, first.data, first.mask, first.hit, at + 7);
+    end
+
+    // Step 1 reply at the edge after its request, step 2 reply held
+    wait_request(ctx, 2);
+    step1 = model.find(ctx).request_edge - at;
+    void'(u_fabric.release_reply(ctx, at + 16));
+    wait_request(ctx, 3);
+    step2     = model.find(ctx).request_edge - at;
+    copy_edge = reply_take_edge[1] - at;
+    @(negedge clk);
+    #0.1;
+    if (channel != 2 || first.tag.seq != 1'b1 || step1 != 15 || step2 != 26 || copy_edge != (stray ? 8 : 7) || rpl_ready[1] !== 1'b0) begin
+      fail($sformatf("bench: skid case has step 0 reply on rpl%0d with sequence %0d, step 1 and 2 requests at edges +%0d and +%0d, last take on rpl1 at +%0d and rpl1_ready %0d, so the reply need not wait in the skid register through two requests",
+                     channel, first.tag.seq, step1, step2, copy_edge, rpl_ready[1]));
+    end
+    while (rpl_ready[1] !== 1'b1) begin
+      @(negedge clk);
+      #0.1;
+    end
+    rise = edge_count - at;
+
+    // The genuine step 2 reply, then everything held
+    wait_edges(int'(at + 145 - edge_count));
+    void'(u_fabric.release_reply(ctx, at + 146));
+    wait_request(ctx, 4);
+    u_fabric.hold_replies = 1'b0;
+    u_fabric.release_all(edge_count + 2);
+    drain();
+    u_fabric.credit_min = 1;
+    u_fabric.credit_max = 4;
+    $display("skid case, %s: context %0d, step 0 reply on rpl2 at edge +5, %s on rpl1 at +%0d, step 1 and 2 requests at +%0d and +%0d, rpl1_ready high again at +%0d",
+             kind, ctx, kind, copy_edge, step1, step2, rise);
+    if (model.drops != drops + 1) begin
+      fail($sformatf("skid case judged %0d drops, expected 1", model.drops - drops));
+    end
+    check_counters();
+  endtask
+
   task automatic run_replies();
     reply_t                reply;
     int                    channel;
@@ -1691,6 +1798,16 @@ module lks_tb;
     load_hazard_profiles();
     reg_write(A_IRQ_ENABLE, 32'h10);
     enable_block();
+
+    // A copy and a stray that wait in a skid register through two requests.
+    // They come first, so that X's identifier is new and its step 0 request
+    // carries sequence 1.
+    load_entry(P_CHAIN, 0, make_entry(2, 0, '1, 1, step_code(1), step_code(1)));
+    load_entry(P_CHAIN, 1, make_entry(3, 1, '1, 2, step_code(2), step_code(2)));
+    load_entry(P_CHAIN, 2, make_entry(1, 2, '1, 3, step_code(3), step_code(3)));
+    load_entry(P_CHAIN, 3, make_entry(0, 3, '1, 0, DONE, DONE));
+    skid_wait_case(1'b0);
+    skid_wait_case(1'b1);
     u_fabric.hold_replies = 1'b1;
 
     // Duplicate of the first reply after the second request has left
@@ -1700,9 +1817,10 @@ module lks_tb;
     void'(u_fabric.peek_reply(ctx, reply, channel));
     void'(u_fabric.release_reply(ctx, edge_count + 2));
     wait_request(ctx, 2);
+    drops = model.drops;
     u_fabric.inject((channel + 2) % CHANNELS, reply.tag, random_row(), '1, reply.hit, edge_count + 2);
     wait_edges(30);
-    if (model.drops != 1) begin
+    if (model.drops != drops + 1) begin
       fail("duplicate reply was not judged a drop by the model");
     end
     void'(u_fabric.release_reply(ctx, edge_count + 2));
