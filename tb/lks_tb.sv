@@ -1685,6 +1685,37 @@ module lks_tb;
     drain();
   endtask
 
+  // Every context of bank 0 from base on replies on channel 0 and base on
+  // channel 1, X at base + offset walks P_CHAIN, and the rest spread over
+  // channels 1 to 3. All replies are held and credits return one cycle
+  // after each take.
+  task automatic hold_contexts(int count, int offset);
+    u_fabric.hold_replies = 1'b1;
+    u_fabric.credit_min   = 1;
+    u_fabric.credit_max   = 1;
+    for (int i = 0; i < count; i++) begin
+      if (i == 0) begin
+        send_context(P_ONE + 1);
+      end else if (i == offset) begin
+        send_context(P_CHAIN);
+      end else if (i % BANKS == 0) begin
+        send_context(P_ONE + 0);
+      end else begin
+        send_context(P_ONE + 1 + i % 3);
+      end
+    end
+    wait_for(WAIT_PENDING, count, 0, 4000);
+    wait_for(WAIT_SENDER_IDLE, 0, 0, 4000);
+  endtask
+
+  // Bank 0 replies on channel 0 from edge at, base's on channel 1 at at + 4
+  function automatic void release_stream(int unsigned base, int count, longint at);
+    for (int k = 1; k < count / BANKS; k++) begin
+      void'(u_fabric.release_reply((base + BANKS * k) % CONTEXTS, at));
+    end
+    void'(u_fabric.release_reply(base, at + 4));
+  endfunction
+
   // A reply waits in the skid register of channel 1 while its R0 waits for
   // a bank 0 entry, and channel 0 takes every entry that bank 0 frees. The
   // waiting reply is an exact copy of the step 0 reply of X (identifier
@@ -1712,34 +1743,14 @@ module lks_tb;
     align_bank(0);
     base = next_id(0);
     ctx  = next_id(1);
-
-    // Bank 0 on channel 0 with context base on channel 1, X, the rest spread
-    u_fabric.hold_replies = 1'b1;
-    u_fabric.credit_min   = 1;
-    u_fabric.credit_max   = 1;
-    for (int i = 0; i < CONTEXTS_HELD; i++) begin
-      if (i == 0) begin
-        send_context(P_ONE + 1);
-      end else if (i == 1) begin
-        send_context(P_CHAIN);
-      end else if (i % BANKS == 0) begin
-        send_context(P_ONE + 0);
-      end else begin
-        send_context(P_ONE + 1 + i % 3);
-      end
-    end
-    wait_for(WAIT_PENDING, CONTEXTS_HELD, 0, 4000);
-    wait_for(WAIT_SENDER_IDLE, 0, 0, 4000);
+    hold_contexts(CONTEXTS_HELD, 1);
 
     // Stream on channel 0, base's reply waits in R0 of channel 1 from edge
     // 4, X's step 0 reply at edge 5, the waiting reply at edge 7 or 8
     void'(u_fabric.peek_reply(ctx, first, channel));
     drops = model.drops;
     at    = edge_count + 8;
-    for (int k = 1; k < CONTEXTS_HELD / BANKS; k++) begin
-      void'(u_fabric.release_reply((base + BANKS * k) % CONTEXTS, at));
-    end
-    void'(u_fabric.release_reply(base, at + 4));
+    release_stream(base, CONTEXTS_HELD, at);
     void'(u_fabric.release_reply(ctx, at + 5));
     if (stray) begin
       tag           = first.tag;
@@ -1787,6 +1798,70 @@ module lks_tb;
     check_counters();
   endtask
 
+  // A stray with X's identifier and the sequence bit of X's coming step 1
+  // request is taken into the skid register of channel 1 at edge F - 1,
+  // before that request is outstanding. R0 of channel 1 gets its bank 0
+  // entry at F, the I2 edge of the request, and the stray moves to R0 at
+  // that edge, so only the check of its last cycle in the skid register
+  // can fail it. X is at base + offset, in bank 1 or bank 2.
+  task automatic skid_issue_case(int offset);
+    localparam int CONTEXTS_HELD = 52;
+    localparam int FREE_EDGE     = 19;
+    int unsigned base;
+    int unsigned ctx;
+    int unsigned drops;
+    longint      at;
+    longint      stray_edge;
+    longint      step1;
+    longint      rise;
+    reply_t      first;
+    int          channel;
+    tag_t        tag;
+
+    align_bank(0);
+    base = next_id(0);
+    ctx  = next_id(offset);
+    hold_contexts(CONTEXTS_HELD, offset);
+
+    void'(u_fabric.peek_reply(ctx, first, channel));
+    drops = model.drops;
+    at    = edge_count + 8;
+    release_stream(base, CONTEXTS_HELD, at);
+    void'(u_fabric.release_reply(ctx, at + FREE_EDGE - 4));
+    tag           = first.tag;
+    tag.seq       = ~first.tag.seq;
+    tag.row       = 2'd0;
+    tag.next_hit  = step_code(3);
+    tag.next_miss = step_code(3);
+    u_fabric.inject(1, tag, random_row(), '1, 1'b0, at + FREE_EDGE - 1);
+
+    wait_edges(int'(at + FREE_EDGE - 1 - edge_count));
+    do begin
+      @(negedge clk);
+      #0.1;
+    end while (rpl_ready[1] !== 1'b1 && edge_count < at + 200);
+    rise       = edge_count - at;
+    stray_edge = reply_take_edge[1] - at;
+    wait_request(ctx, 2);
+    step1 = model.find(ctx).request_edge - at;
+    if (channel != 2 || stray_edge != FREE_EDGE - 1 || rise != FREE_EDGE || step1 != FREE_EDGE + 6) begin
+      fail($sformatf("bench: skid issue case has step 0 reply on rpl%0d, stray on rpl1 at edge +%0d, rpl1_ready high again at +%0d and the step 1 request at +%0d, not +%0d, +%0d and +%0d",
+                     channel, stray_edge, rise, step1, FREE_EDGE - 1, FREE_EDGE, FREE_EDGE + 6));
+    end
+
+    u_fabric.hold_replies = 1'b0;
+    u_fabric.release_all(edge_count + 2);
+    drain();
+    u_fabric.credit_min = 1;
+    u_fabric.credit_max = 4;
+    $display("skid issue case: context %0d, stray on rpl1 at edge +%0d, moved to R0 at +%0d, step 1 request at +%0d",
+             ctx, stray_edge, rise, step1);
+    if (model.drops != drops + 1) begin
+      fail($sformatf("skid issue case judged %0d drops, expected 1", model.drops - drops));
+    end
+    check_counters();
+  endtask
+
   task automatic run_replies();
     reply_t                reply;
     int                    channel;
@@ -1808,6 +1883,8 @@ module lks_tb;
     load_entry(P_CHAIN, 3, make_entry(0, 3, '1, 0, DONE, DONE));
     skid_wait_case(1'b0);
     skid_wait_case(1'b1);
+    skid_issue_case(1);
+    skid_issue_case(2);
     u_fabric.hold_replies = 1'b1;
 
     // Duplicate of the first reply after the second request has left
