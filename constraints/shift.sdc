@@ -96,13 +96,18 @@ set_input_delay  {*}$apb_outside  -min 0    $scan_apb_inputs
 set_output_delay {*}$apb_outside  -max 4000 $scan_apb_outputs
 set_output_delay {*}$apb_outside  -min 0    $scan_apb_outputs
 
-# Scan enable, timed against both clocks' chains. It keeps the core port
-# budget, since the crossing bound of one core period below also applies to
-# its path from one clock's reference to the other clock's registers.
+# Scan enable, timed against both clocks' chains with the core port budget
 set_input_delay  {*}$core_outside -max 450 [get_ports scan_en]
 set_input_delay  {*}$core_outside -min 0   [get_ports scan_en]
 set_input_delay  {*}$apb_outside  -max 450 -add_delay [get_ports scan_en]
 set_input_delay  {*}$apb_outside  -min 0   -add_delay [get_ports scan_en]
+
+# Each delay above stands for the tester's timing against one test clock, so
+# scan_en is timed only to that clock's registers. Without these two
+# exceptions the crossing bounds below would also hold the tester's edge
+# against one clock to the other clock's scan enables, which no tester does.
+set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+set_false_path -from [get_clocks clk]  -through [get_ports scan_en] -to [get_clocks pclk]
 
 # ------------------------------------------------------------------------------
 # Asynchronous resets
