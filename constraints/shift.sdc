@@ -102,12 +102,12 @@ set_input_delay  {*}$core_outside -min 0   [get_ports scan_en]
 set_input_delay  {*}$apb_outside  -max 450 -add_delay [get_ports scan_en]
 set_input_delay  {*}$apb_outside  -min 0   -add_delay [get_ports scan_en]
 
-# Each delay above stands for the tester's timing against one test clock, so
-# scan_en is timed only to that clock's registers. Without these two
-# exceptions the crossing bounds below would also hold the tester's edge
-# against one clock to the other clock's scan enables, which no tester does.
-set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
-set_false_path -from [get_clocks clk]  -through [get_ports scan_en] -to [get_clocks pclk]
+# Each delay above stands for the tester's timing against one test clock.
+# Against the other clock's registers scan_en keeps one shift period, in
+# place of the crossing bounds below, because the tester switches it only
+# between a shift and a capture, a whole period ahead of either clock's edge.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk]  -through [get_ports scan_en] -to [get_clocks pclk]
 
 # ------------------------------------------------------------------------------
 # Asynchronous resets
