@@ -357,40 +357,22 @@ reported:
 9  Figures of the current database
 ===============================================
 
-The figures of this section come from the sixth pass: a clean checkout
-built at commit 1070004 (scan port buffers at the stitch), whose ECO round
-at commit c22b644 repaired setup, hold and slew on the extracted parasitics
-and whose final database is ``7_final``, signed off by ``make signoff`` at
-commit eb6e6f6 (run record Sixth pass). That pass does not sign off: its
-setup and slew misses and the macro clock leads are listed in
-``signoff/pending``. The port figures below therefore carry those misses,
-and are to be replaced from the first final database that signs off.
-
-The sixth pass was built from the RTL before commit f7dc67a. That commit
-changes the APB slave so that no request is raised at the ``pclk`` edge at
-which its internal reset asserts (Interface Specification, section 8.3); it
-adds no port and no register and changes no port's timing constraint. No
-final database of the RTL at f7dc67a or later has been built yet, so the
-views and the figures of this section are those of the earlier RTL (run
-record Seventh pass).
+The figures of this section come from ``8_final`` of the tenth pass, the
+database that sign-off reads, built at commit 9058fa7 and signed off with
+the constraints of commit 79852ce (run record Tenth pass). It does not sign
+off: setup misses by 15.7 ps at SS on five internal endpoints, and 14 of
+the 20 macro clock leads lie outside their window, both listed in
+``signoff/pending``.
 
 9.1  Clock insertion
 ---------------------
 
-The insertion delay from each clock pin to the clock pins of the block's
-registers is given in the table below, in ps, from ``scripts/clock_tree.tcl``
-on the sixth pass's final database with its extracted parasitics and the
-functional constraints, derates included (own check of
-``make signoff``).
-
-========  ======  =========  =======  =======  =======  =======
-Clock     Corner  Registers  Min      Mean     Max      Skew
-========  ======  =========  =======  =======  =======  =======
-``clk``   SS      14,977     286.5    323.9    363.9    77.4
-``clk``   FF      14,977     177.0    199.4    224.1    47.1
-``pclk``  SS      93         103.1    116.4    121.7    18.6
-``pclk``  FF      93         57.5     64.1     66.6     9.2
-========  ======  =========  =======  =======  =======  =======
+The latest insertion delay from ``clk`` to the clock pins of the block's
+registers is 359.6 ps at SS, and their skew is 77.3 ps, from
+``scripts/clock_tree.tcl`` on that database with its extracted parasitics
+and the functional constraints, derates included (own check of
+``make signoff``, 14,985 registers). The other corners and ``pclk`` were
+not tabulated in that run.
 
 The timing models written from the same database carry the clock tree paths
 given in the table below, in ps, for the rising edge. They span every clock
@@ -399,10 +381,10 @@ sink, the SRAM clock pins included, and carry no derate.
 ========  ======  ========  ========
 Clock     Corner  Min       Max
 ========  ======  ========  ========
-``clk``   SS      194.9     358.0
-``clk``   FF      120.6     221.9
-``pclk``  SS      61.9      84.8
-``pclk``  FF      39.9      51.5
+``clk``   SS      201.5     353.2
+``clk``   FF      124.1     220.0
+``pclk``  SS      74.7      107.2
+``pclk``  FF      48.2      70.4
 ========  ======  ========  ========
 
 9.2  Port figures by interface
@@ -410,7 +392,7 @@ Clock     Corner  Min       Max
 
 The worst figure of each interface at the block's pins is given in the
 tables below, from the timing models of ``make views`` on the final
-database of the sixth pass (``make views_commit`` in its build). Setup and hold
+database of the tenth pass (``make views_commit`` in its build). Setup and hold
 are the values that an input must meet against the rising edge of its clock
 at the clock pin, and clock-to-output is the latest arrival at an output
 after that edge with the functional load (5 fF, 10 fF on the APB outputs).
@@ -425,11 +407,9 @@ The figures at FF are given in the table below.
 
 .. include:: views_summary_ff.inc
 
-The largest clock-to-output figures come from the valid and ready outputs,
-whose latest paths start at the core reset register. Sign-off's worst
-setup path on this database is internal: from a reply head tag through the
-reply tag's buffer trees to an in-flight slot, 40.4 ps short at SS
-(``signoff/pending``); the output budgets pass.
+Sign-off's worst setup path on this database is internal: from a reply
+head tag to the enable of a reply port's clock gate, 15.7 ps short at SS
+(``signoff/pending``). The port budgets pass.
 
 9.3  Models against the block's own timing
 -------------------------------------------

@@ -106,4 +106,10 @@ Round 2, lost wires       eco final   -22.2   -219        +3.3    \-        0   
 ECO 060379c, Vt swaps     eco final   -36.9   -393        -21.3   \-        0       \-      route_ninth.rst
 Round 2, 060379c          eco final   -27.3   -285        +5.0    \-        0       \-      route_ninth.rst
 Sign-off at acc2c30       signoff     -27.3   -292        +5.0    \-        0       12,514  route_ninth.rst
+Tenth pass, GRT repair    grt_repair  -21.0   -535        +1.9    0         \-      \-      route_tenth.rst
+Tenth pass, main route    drt it. 12  \-      \-          \-      \-        167     \-      route_tenth.rst
+Tenth pass, routed        final       -116.8  -49,925     -2.1    0         167     \-      route_tenth.rst
+Tenth, first round        eco final   -94.7   -364        +4.0    \-        0       \-      route_tenth.rst
+Tenth, second round       eco final   -15.7   -43         +5.0    \-        0       \-      route_tenth.rst
+Sign-off at 79852ce       signoff     -15.7   -43         +5.0    \-        0       12,875  route_tenth.rst
 ========================  ==========  ======  ==========  ======  ========  ======  ======  =======================
