@@ -367,12 +367,25 @@ the 20 macro clock leads lie outside their window, both listed in
 9.1  Clock insertion
 ---------------------
 
-The latest insertion delay from ``clk`` to the clock pins of the block's
-registers is 359.6 ps at SS, and their skew is 77.3 ps, from
-``scripts/clock_tree.tcl`` on that database with its extracted parasitics
-and the functional constraints, derates included (own check of
-``make signoff``, 14,985 registers). The other corners and ``pclk`` were
-not tabulated in that run.
+The insertion delay from each clock port to the clock pins of the block's
+registers is given in the table below, in ps, from ``scripts/clock_tree.tcl``
+on that database with its extracted parasitics and the functional
+constraints (own check of ``make signoff``). A register's arrival is taken
+midway between its earliest and latest arrival with the constraints'
+derates, as the port budgets take it. Mean is the mean over the registers,
+the arrival from which the port budgets of section 3.2 count: the
+constraints refer each budget to the register whose arrival lies nearest
+that mean at every corner. Skew is maximum less minimum. Clock gates and
+SRAM clock pins are not counted.
+
+========  ======  =========  ========  ========  ========  ========
+Clock     Corner  Registers  Min       Mean      Max       Skew
+========  ======  =========  ========  ========  ========  ========
+``clk``   SS      14,985     282.3     330.3     359.6     77.3
+``clk``   FF      14,985     175.8     203.0     223.0     47.2
+``pclk``  SS      93         128.8     147.4     154.8     26.0
+``pclk``  FF      93         70.8      82.6      88.9      18.0
+========  ======  =========  ========  ========  ========  ========
 
 The timing models written from the same database carry the clock tree paths
 given in the table below, in ps, for the rising edge. They span every clock
