@@ -162,15 +162,25 @@ ran the sign-off command on ``8_final`` at 79852ce (about 27 minutes)::
 
      fail pending/setup/func/ss: nothing fails under the pending row ferrara_lks:slack:setup/func/ss: remove the row
 
-  The row is now keyed ``ferrara_lks:slack:setup/func/SS``. The check was
-  not run again with it.
+  The row is now keyed ``ferrara_lks:slack:setup/func/SS``.
 * rebuilt: the committed views were still the ninth pass's. The views of
-  this run were committed at 099758d, and ``signoff run --only rebuilt``
-  was not run again.
+  this run were committed at 099758d.
 * routing, DRC, LVS, clocks, electrical, constrained, exceptions, SDC,
   IR, power (137.0 mW), bench, gatesim, coverage, mutants, equivalence,
   crossings and the rest pass. Lock is not applicable in the clone, which
   has no locked copy beside it.
+
+``signoff run signoff/ferrara_lks.toml --only slack,rebuilt -j 8`` was then
+run on the same ``8_final`` in the pass's clone at 3661220, with the row
+keyed by the item and the views committed::
+
+   PASS  rebuilt      3 of 3 items passed, 2 s
+   OPEN  slack        41 of 42 items passed, 447 s
+           fail setup/func/SS: -0.015718 ns (at least 0), g_rpl[1].u_reply.head_tag[4]$_DFF_P_/QN to g_rpl[2].u_reply.u_cg_port.u_icg_copy1/ENA; 5 of 34135 endpoints miss, by 0.0425 ns in all [open: ...]
+   SIGNOFF PARTIAL ferrara_lks (not signed off): 1 passed; open: slack; not run: ...
+
+So the setup miss is open under its own row, and every other slack item
+passes.
 
 Own checks: ``xcheck_reset``, ``scan_shift``, ``check_scan``,
 ``check_floorplan``, ``check_sources``, ``slvt_share`` (10.8% SLVT) and
