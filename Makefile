@@ -110,7 +110,7 @@ route: $(BUILD_DIR)/5_3_route.odb
 
 final: $(BUILD_DIR)/6_final.odb
 
-eco: $(BUILD_DIR)/10_final.odb
+eco: $(BUILD_DIR)/8_final.odb
 
 $(BUILD_DIR)/4_1_cts.odb: $(call stamps,$(FLOW_COMMON) flow/cts.tcl $(FUNC_SDC) $(BUILD_DIR)/3_3_place.odb)
 	$(call openroad,flow/cts.tcl,4_1_cts)
@@ -146,8 +146,7 @@ $(BUILD_DIR)/5_4_fill.odb: $(call stamps,flow/config.tcl flow/fill.tcl $(BUILD_D
 $(BUILD_DIR)/6_final.odb: $(call stamps,flow/config.tcl flow/final.tcl $(FUNC_SDC) $(BUILD_DIR)/5_4_fill.odb)
 	$(call openroad,flow/final.tcl,6_final)
 
-# An ECO round on a routed database: $(call eco_round,ROUND,SOURCE[,EDIT]),
-# where EDIT is the edit stage's script (flow/eco.tcl by default). The
+# An ECO round on a routed database: $(call eco_round,ROUND,SOURCE). The
 # repairs save the edited database with its new guides; the router runs in
 # sessions of its own: one that stops with DRT-1231 leaves
 # ROUND_eco_retry.odb.next with the named pin's net unrouted and exits with
@@ -158,9 +157,8 @@ $(BUILD_DIR)/6_final.odb: $(call stamps,flow/config.tcl flow/final.tcl $(FUNC_SD
 # which lists the swaps that it keeps), and the final stage writes
 # ROUND_final from the routed database with those swaps.
 define eco_round
-$(BUILD_DIR)/$(1)_eco_edit.odb: $(call stamps,flow/config.tcl $(or $(3),flow/eco.tcl) $(if $(3),flow/eco_common.tcl) $(FUNC_SDC) $(BUILD_DIR)/$(2).odb)
-	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
-	ECO_ROUND=$(1) ECO_SOURCE=$(2).odb ECO_SPEF=$(BUILD_DIR)/$(2).spef $(OPENROAD) $(or $(3),flow/eco.tcl) 2>&1 | tee $(LOG_DIR)/$(1)_eco_edit.log
+$(BUILD_DIR)/$(1)_eco_edit.odb: $(call stamps,flow/config.tcl flow/eco.tcl $(FUNC_SDC) $(BUILD_DIR)/$(2).odb)
+	ECO_ROUND=$(1) ECO_SOURCE=$(2).odb ECO_SPEF=$(BUILD_DIR)/$(2).spef $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/$(1)_eco_edit.log
 
 $(BUILD_DIR)/$(1)_eco.odb: $(call stamps,flow/config.tcl flow/eco_route.tcl $(BUILD_DIR)/$(1)_eco_edit.odb)
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
@@ -187,18 +185,13 @@ $(BUILD_DIR)/$(1)_final.odb: $(call stamps,flow/config.tcl flow/final.tcl $(FUNC
 	FINAL_SOURCE=$(1)_routed.odb FINAL_MASTERS=$(BUILD_DIR)/$(1)_guard_cells.txt FINAL_NAME=$(1)_final $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOG_DIR)/$(1)_final.log
 endef
 
-# Four rounds. On the pass at 3fb8bcc the first round's routing of a moved
+# Two rounds. On the pass at 3fb8bcc the first round's routing of a moved
 # clock pin's trunk net made a leaf buffer 29 ps later, and input-port and
 # reset hold paths missed by up to 21.3 ps at FF on its routed extraction
 # (runs/route_ninth.rst); the second round repairs what the first leaves,
-# on its extraction. The third sizes gates and swaps failing clock gates to
-# SLVT where the second round's Vt swaps leave setup misses on paths that
-# are SLVT already (flow/eco_size.tcl). The fourth puts repeaters on the
-# long wires of the paths that still miss (flow/eco_repeat.tcl).
+# on its extraction.
 $(eval $(call eco_round,7,6_final))
 $(eval $(call eco_round,8,7_final))
-$(eval $(call eco_round,9,8_final,flow/eco_size.tcl))
-$(eval $(call eco_round,10,9_final,flow/eco_repeat.tcl))
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -206,9 +199,9 @@ $(eval $(call eco_round,10,9_final,flow/eco_repeat.tcl))
 
 .PHONY: views views_ss views_ff views_compare views_commit check_lef check_lef_case
 
-# The views follow the database that sign-off reads: the last ECO round's by
-# default (the fourth round's 10_final), the final stage's with VIEW_SOURCE=6_final
-VIEW_SOURCE  ?= 10_final
+# The views follow the database that sign-off reads: the ECO round's by
+# default, the final stage's with VIEW_SOURCE=6_final
+VIEW_SOURCE  ?= 8_final
 VIEW_DIR     := $(BUILD_DIR)/views
 VIEW_COMMIT  := views
 VIEW_FILES   := ferrara_lks.lef ferrara_lks_ss.lib ferrara_lks_ff.lib
@@ -425,10 +418,10 @@ ci_early:
 # modes, and the project's own checks of what sign-off does not measure. Each
 # own check runs even when sign-off or an earlier check fails; the target fails at the end
 # if any did. Takes hours, so it runs outside CI.
-# The fourth ECO round's database (10_final) is signed off, so make signoff runs every
-# stage through the ECO rounds.
-SIGNOFF_DB   ?= $(BUILD_DIR)/10_final.odb
-SIGNOFF_SPEF ?= $(BUILD_DIR)/10_final.spef
+# The second ECO round's database (8_final) is signed off, so make signoff runs every
+# stage through the ECO round.
+SIGNOFF_DB   ?= $(BUILD_DIR)/8_final.odb
+SIGNOFF_SPEF ?= $(BUILD_DIR)/8_final.spef
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv
 SIGNOFF_FLAGS ?=
 OWN_CHECKS   := xcheck_reset scan_shift check_scan check_floorplan check_sources slvt_share clock_tree check_lef

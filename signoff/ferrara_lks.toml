@@ -9,8 +9,8 @@ patience = 4
 
 [files]
 synth = "build/flow/1_synth.v"
-odb   = "build/flow/10_final.odb"
-gds   = "build/flow/10_final.gds"
+odb   = "build/flow/8_final.odb"
+gds   = "build/flow/8_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
