@@ -358,10 +358,10 @@ reported:
 ===============================================
 
 The figures of this section come from ``8_final`` of the tenth pass, the
-database that sign-off reads, built at commit 9058fa7 and signed off with
-the constraints of commit 79852ce (run record Tenth pass). It does not sign
-off: setup misses by 15.7 ps at SS on five internal endpoints, and 14 of
-the 20 macro clock leads lie outside their window, both listed in
+database that sign-off reads, built at commit 9058fa7 and signed off at
+commit 3f21791 (run record Tenth pass, section 8). It does not sign off:
+setup misses by 15.7 ps at SS on five internal endpoints, and 14 of the 20
+macro clock leads lie outside their window, both listed in
 ``signoff/pending``.
 
 9.1  Clock insertion
@@ -461,9 +461,9 @@ own earliest figure less that margin.
 -----------------------
 
 The power on the workload run (``test=workload,seed=1``, 8,393 ns) and the
-static IR drop were measured by the sign-off run of the sixth pass at the
-typical corner. The figures are given in the table below. They are
-estimates (section 8).
+static IR drop were measured by the sign-off run at 3f21791 at the typical
+corner. The figures are given in the table below. They are estimates
+(section 8).
 
 =====================================  =================================================
 Item                                   Figure
@@ -472,35 +472,36 @@ Total power                            137.0 mW
 SRAM macros                            117.0 mW, of which 36.8 mW fixed (2.0 mW for each
                                        of the 16 context macros, 1.2 mW for each of the
                                        4 profile macros)
-Standard cells                         20.0 mW: clock 7.7 (gates and tree buffers), sequential
-                                       6.9, combinational 5.4, by cell in sign-off's instance
+Standard cells                         20.0 mW: clock 8.0 (gates and tree buffers), sequential
+                                       6.9, combinational 5.2, by cell in sign-off's instance
                                        table
 Leakage, included above                2.8 mW
-Static IR drop on VDD                  1.00% (7.02 mV at 0.70 V), at the SRAM g_bank[1].u_bank.g_deep[1].u_ram_hi
-Static IR drop on VSS                  1.00% (6.97 mV), at the macro clock buffer clkbuf_macro_4 near the centre of the die
+Static IR drop on VDD                  1.01% (7.04 mV at 0.70 V), at the SRAM g_bank[1].u_bank.g_deep[1].u_ram_hi
+Static IR drop on VSS                  1.00% (6.98 mV), at x 150.4 um, y 81.5 um, near the centre of the die
 Limit on each rail                     2%
 =====================================  =================================================
 
 The drop over the die is shown in the picture below, VDD above VSS, from
 white for no drop to dark red for the rail's largest drop. Grey squares hold
 no supply pin of a cell, most of them over the SRAMs, whose dots are their
-own supply pins. The picture was drawn from the sign-off run's voltage files
-by ``scripts/ir_map.py`` (0.70 V).
+own supply pins. The picture was drawn by ``scripts/ir_map.py`` (0.70 V)
+from the voltage files of the sign-off run at 3f21791.
 
 .. image:: ../runs/ferrara_lks_ir.png
-   :alt: Static IR drop on VDD and VSS of the ECO pass, equal to the sixth pass's figures
+   :alt: Static IR drop on VDD and VSS of 8_final of the tenth pass
 
 9.5  Scan chains
 -----------------
 
-The chains of the final database of the sixth pass, traced by
-``scripts/check_scan.tcl``, are given in the table below. Every chain shifted
-in the simulation of the routed netlist by ``scripts/scan_shift.sh``.
+The chains of ``8_final``, traced by ``scripts/check_scan.tcl`` in the
+own checks of the sign-off run at 3f21791, are given in the table below.
+Every chain shifted in the simulation of the routed netlist by
+``scripts/scan_shift.sh`` in the same run.
 
 ==========  ======  ======  ======================
 Chains      Clock   Count   Flops each
 ==========  ======  ======  ======================
 0 to 46     clk     47      318 or 319
 47          pclk    1       83
-All         n/a     48      15,055 in all
+All         n/a     48      15,063 in all
 ==========  ======  ======  ======================

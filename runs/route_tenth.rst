@@ -21,6 +21,9 @@ empty folder, by ``make signoff NUM_THREADS=12 SIGNOFF_FLAGS=--record``.
 The clone was brought to 79852ce before its sign-off step. The commits
 between change only documents, the testbench, the reference model and the
 shift constraints (section 3), none of them an input of a flow stage.
+Two further ECO rounds were then tried in the same clone on ``8_final``
+(sections 6 and 7); neither was kept, and ``8_final`` was signed off again
+at 3f21791 (section 8).
 
 1  Up to the main route
 =======================
@@ -190,7 +193,117 @@ insertion 359.6 ps and skew 77.3 ps at SS pass (ninth pass: 388.3 and
 need), and 14 of the 20 leads at FF lie outside 40 to 60 ps (19.0 to 71.3
 ps).
 
-6  What was not done
+6  Third ECO round
+==================
+
+The third round (e5e4d5d, ``flow/eco_size.tcl``) ran in the pass's clone
+on ``8_final`` and its extraction, with 8 threads for its edit stage and
+12 for the rest (``make signoff NUM_THREADS=12``). Its edit stage swapped
+to SLVT the five clock gates whose enables missed setup, which took the
+worst path from -15.7 to -9.5 ps (ICGx3's library setup on that path from
+54.5 to 48.2 ps), and sized up 34 cells to a margin of 20 ps with clock
+reconvergence pessimism removed, which read +19.5 ps with the changed nets
+estimated from placement and hold +5.0 ps at FF. No slew or capacitance
+violator was reported, 74 nets lost their wires (222 s), and the router
+went from 1,588 violations after iteration 0 to 0 after iteration 6 in one
+session (1,110 s).
+
+Trial sessions on ``8_final`` with the clock gates swapped chose the
+margin: with clock reconvergence pessimism removal off, sizing resized 207
+cells at a margin of 20 ps (+22.9 ps on the estimate) and 103 at 5 ps
+(+23.8 ps); with it on, 33 at 10 ps (+10.1 ps). A trial with sizing and
+buffering in one sequence stopped with RSZ-0074 (a buffering tree built
+from the global routes found 1 of 4 pins of ``_029909_``), and the stage's
+first run, with ``repair_design`` after the sizing, stopped the same way on
+``net17819``: a resized cell's pins no longer meet its nets' routes. The
+stage therefore adds no buffer.
+
+``9_routed`` read setup -15.3 ps (TNS 0.04 ns) and hold +5.0 ps at FF: the
+sizing's estimate was not borne out. The worst path, now from
+``g_rpl[1].u_reply.head_tag[5]`` to the same clock gate enable, crosses
+the die three times, and three of its wires took most of the time::
+
+     26   70.73   28.00   35.63  503.41 v place24047/Y (BUFx16f_ASAP7_75t_SL)
+      2   10.93   36.12  120.04  623.45 v _082196_/Y (AND2x4_ASAP7_75t_SL)
+      3   48.46   20.80   29.27  684.14 v place21266/Y (BUFx10_ASAP7_75t_SL)
+      1    0.78   24.85  153.99  838.13 v _107293_/Y (OA21x2_ASAP7_75t_SL)
+     10   56.85   51.80   36.61 1138.52 v place19347/Y (BUFx12_ASAP7_75t_SL)
+      2    1.25   22.47  103.20 1241.72 v _124728_/Y (OR3x2_ASAP7_75t_SL)
+
+``place21266`` stands at x 144 um and its three loads at x 35 to 50 um,
+``place19347`` at x 54 um and ``_124728_`` at x 181 um. The swap stage
+swapped 102 cells and read -6.8 ps (TNS 0.02 ns), and the guard kept all
+of them. ``9_final`` reads setup -6.8 ps and hold +5.0 ps at FF.
+
+Its final stage's report showed four loads of ``net22892`` (``place22892``,
+a BUFx5) at up to 322.1 ps of slew against the limit of 320 ps, none of
+them in ``8_final``. The round does not judge slew after routing, and
+sign-off on ``9_final`` (e5e4d5d, ``make signoff``) failed its electrical
+check on them::
+
+   FAIL  electrical   11 of 13 items passed, 497 s
+           fail slew/func/SS: 4 pins over; worst _102192_/A 0.3221 ns (at most 0.32), _102189_/A1 0.322 ns (at most 0.32)
+   OPEN  slack        41 of 42 items passed, 501 s
+           fail setup/func/SS: -0.006758 ns (at least 0), g_rpl[1].u_reply.head_tag[5]$_DFF_P_/QN to g_rpl[2].u_reply.u_cg_port.u_icg_copy1/ENA; 6 of 34135 endpoints miss, by 0.01677 ns in all
+
+7  Fourth ECO round
+===================
+
+The fourth round (2b2cc80, ``flow/eco_repeat.tcl``) ran on ``9_final``
+and its extraction, with 6 threads. It traced the worst path of each of
+the 25 endpoints within 20 ps of missing setup at SS and put a repeater
+(BUFx6f, SLVT) halfway between the driver and the loads of each wire whose
+delay exceeded 30 ps over more than 30 um, taking the critical loads and
+every load of the net that lay nearer to them than to the driver, and one
+on ``net22892`` for its four slew misses: 10 repeaters on 10 nets, which
+read +22.9 ps with the new nets estimated from placement (126 s, 20 nets
+without wires). The repeaters were legalized within 9 um of their
+locations. The router went from 775 violations after iteration 0 to 0
+after iteration 5 in one session (1,070 s).
+
+``10_routed`` read setup -191.4 ps (TNS 104.1 ns) and hold +5.0 ps at FF.
+The worst path runs through three of the new repeaters::
+
+     8   45.52   19.17   32.03  499.84 v place24047/Y (BUFx16f_ASAP7_75t_SL)
+    19   49.20   42.97   65.42  565.26 v eco_repeat_buf_030290/Y (BUFx6f_ASAP7_75t_SL)
+     2   23.14   45.79  151.60  716.86 v _082516_/Y (OR2x6_ASAP7_75t_SL)
+     1   24.82   17.03   26.54 1283.16 v place18910/Y (BUFx10_ASAP7_75t_SL)
+     1   23.00   30.20   81.95 1365.11 v eco_repeat_buf_330293/Y (BUFx6f_ASAP7_75t_SL)
+     2    3.74   29.44  102.17 1467.28 v _123454_/Y (AO22x2_ASAP7_75t_SL)
+
+The repeater on ``net24047`` took 19 of its 26 loads, spread over about
+40 by 40 um, and a BUFx6f drives them where a BUFx16f drove the whole net.
+On ``net18910``, whose one load had 45.6 ps of wire on ``9_final``, the
+repeater's stage and the load's stage took 82.0 and 102.2 ps. Why the new nets came out that slow was not traced further:
+their routes and extracted resistance were not read. The round was
+stopped before its swap stage, and the flow went back to two rounds
+(3f21791).
+
+8  Sign-off of 8_final at 3f21791
+==================================
+
+``make signoff NUM_THREADS=12 SIGNOFF_FLAGS=--record`` in the pass's clone
+at 3f21791 rebuilt the views from ``8_final``, which matched the committed
+ones, and ran the sign-off command on ``8_final`` (about 40 minutes)::
+
+   OPEN  slack        41 of 42 items passed, 653 s
+   SIGNOFF OPEN ferrara_lks (not signed off): 27 passed; open: slack; not applicable: lock, frozen, antenna, levels, faults, record
+
+* slack: ``setup/func/SS`` misses by 15.7 ps on 5 of 34,135 endpoints
+  (0.0425 ns in all) under its pending row; hold passes at every corner in
+  both modes (worst +4.6 ps), and so does every shift item.
+* rebuilt, electrical, routing, DRC, LVS, clocks, IR (1.01% on VDD, 1.00%
+  on VSS), power (137.0 mW), SDC, constrained, exceptions and the function
+  checks pass. Lock is not applicable in the clone; ``signoff lock`` in the
+  project's own checkout passes.
+
+Own checks: every one passes except ``clock_tree``, whose figures equal the
+first sign-off run's (insertion 359.6 ps and skew 77.3 ps at SS pass, 14 of
+the 20 macro clock leads at FF outside 40 to 60 ps), under its pending row.
+SLVT is 10.8% of 86,644 cells, and ``check_scan`` finds 15,063 scan flops
+on 48 chains.
+
+9  What was not done
 ====================
 
 * The functional constraints still time ``scan_en`` across the clocks in
@@ -202,3 +315,11 @@ ps).
 * The ECO router's first sessions still stop with DRT-1231 on untouched
   scan enable pins, and one iteration of the third session ran on one
   thread for about 40 minutes.
+* The setup miss lies on a path that crosses the die three times, from
+  one channel's reply head tag to another channel's reply port clock
+  gates. The ECO rounds cannot shorten it; placing that logic together, or
+  a register on the path in the RTL, was not tried on this pass.
+* The third round's sizing was judged on placement estimates of the nets
+  that it changed, which the routed extraction did not bear out, and its
+  rerouted nets can break slew. The fourth round's repeaters were not
+  sized to their loads, and the routes of its new nets were not read.

@@ -111,5 +111,10 @@ Tenth pass, main route    drt it. 12  \-      \-          \-      \-        167 
 Tenth pass, routed        final       -116.8  -49,925     -2.1    0         167     \-      route_tenth.rst
 Tenth, first round        eco final   -94.7   -364        +4.0    \-        0       \-      route_tenth.rst
 Tenth, second round       eco final   -15.7   -43         +5.0    \-        0       \-      route_tenth.rst
-Sign-off at 79852ce       signoff     -15.7   -43         +5.0    \-        0       12,875  route_tenth.rst
+Sign-off at 79852ce       signoff     -15.7   -43         +4.6    \-        0       12,875  route_tenth.rst
+Third round, routed       eco final   -15.3   -43         +5.0    \-        0       \-      route_tenth.rst
+Third round, final        eco final   -6.8    -17         +5.0    \-        0       \-      route_tenth.rst
+Sign-off at e5e4d5d       signoff     -6.8    -17         +4.6    \-        0       12,878  route_tenth.rst
+Fourth round, routed      eco final   -191.4  -104,096    +5.0    \-        0       \-      route_tenth.rst
+Sign-off at 3f21791       signoff     -15.7   -43         +4.6    \-        0       12,875  route_tenth.rst
 ========================  ==========  ======  ==========  ======  ========  ======  ======  =======================

@@ -18,34 +18,38 @@ the 1,529 fabric pins along the south edge.
 
 ## Status
 
-The block is **not signed off**. The whole sign-off run of the tenth pass,
-on `8_final` built from the RTL and flow of 9058fa7 and signed off with the
-constraints of 79852ce, ends SIGNOFF FAIL with 26 checks passing. Two items
-are open, each in `signoff/pending` with its figure and cause:
+The block is **not signed off**. The whole sign-off run on `8_final` of the
+tenth pass (built from the RTL and flow of 9058fa7), made at 3f21791, ends
+SIGNOFF OPEN with 27 checks passing: everything that fails is listed in
+`signoff/pending` with its figure and cause. Two items are open:
 
-- setup in mode `func` at SS misses by 15.7 ps on 5 endpoints, from the
-  reply tag into the reply port's clock gate enable. Hold passes at every
-  corner in both modes;
+- setup in mode `func` at SS misses by 15.7 ps on 5 endpoints, from one
+  reply channel's head tag to another channel's reply port clock gate
+  enable, on a path that crosses the die three times. Hold passes at every
+  corner in both modes (worst +4.6 ps);
 - 14 of the 20 macro clock leads at FF lie outside 40 to 60 ps (own check
   `clock_tree`), while the tree's insertion and skew pass.
 
-The run's `rebuilt` check failed only because the views of that run were
-committed after it (099758d). Routing, DRC, LVS, clocks, slew, IR, power,
-the function checks and every other own check pass. The views under
-`views/` and the port tables of the integration notes come from the same
-`8_final`.
+Routing, DRC, LVS, clocks, slew, IR, power, the function checks, the views'
+`rebuilt` check and every other own check pass. Two further ECO rounds on
+`8_final` were tried and not kept: clock gate Vt swaps with gate sizing
+reached -6.8 ps but broke the slew limit on a rerouted net, and repeaters
+on the long wires made setup worse (runs/route_tenth.rst, sections 6 and
+7). The views under `views/` and the figures of the integration notes come
+from the same `8_final`.
 
 ## Targets
 
 The table gives each target of the requirements against the figure of the
 tenth pass, a clean clone at 9058fa7 built into an empty folder with 12
-threads by `make signoff NUM_THREADS=12 SIGNOFF_FLAGS=--record`
-(runs/route_tenth.rst), unless the row names another run.
+threads by `make signoff NUM_THREADS=12 SIGNOFF_FLAGS=--record`, and signed
+off again at 3f21791 (runs/route_tenth.rst, section 8), unless the row names
+another run.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
 | Clock | 800 MHz at SS | -15.7 ps on 5 endpoints (0.0425 ns in all) in sign-off | sign-off `slack` |
-| Hold | met at SS and FF | met at every corner in both modes in sign-off (+5.0 ps at FF on the flow's extraction) | sign-off `slack` |
+| Hold | met at SS and FF | met at every corner in both modes in sign-off (worst +4.6 ps) | sign-off `slack` |
 | Cells | about 50,000 (ceiling 100,000) | 78,844 synthesized, 12,875 um2 of cells routed | sign-off `size` |
 | SLVT share | at most 28% | 10.8% of 86,644 cells | `scripts/slvt_share.tcl` |
 | Starting utilization | 50% of the area free of macros and halos | within the limit of the floorplan check (passes); 57.1% of the free area at global route | `scripts/check_floorplan.tcl`, utilization report |
