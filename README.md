@@ -107,9 +107,8 @@ and a part whose input failed counts as failed. Logs are kept in
 An unconstrained endpoint stops the placement stage. An illegal macro or an
 unconnected supply fails the floorplan check, and a constraint that matches
 nothing fails the early checks (the flow only warns of it). The thread counts
-are pinned so that the parts running at one time use six threads. A dry run of `.ci/run` from a clean clone at b97eae9
-with an empty HOME passed all six parts in 800 s, beside a 12-thread
-detailed route.
+are pinned so that the parts running at one time use six threads. A dry run of `.ci/run` from a clean clone at 3f21791
+with an empty HOME passed all six parts in 899 s.
 
 | Command | Result |
 |---|---|
